@@ -1,0 +1,291 @@
+Trierarch-MMSE slot interface
+=============================
+
+This is what the slot shows at its ports and registers. What it computes is in
+the specification (Trierarch-MMSE slot specification).
+
+Ports
+-----
+
+Every output is driven by a flop, possibly through the reset gate that the table
+names, and no input reaches an output through logic alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - Edge
+     - Use
+   * - core_clk
+     - in
+     - 1
+     -
+     - north
+     - solver clock, 1.1 GHz
+   * - apb_clk
+     - in
+     - 1
+     -
+     - north
+     - register clock, 100 MHz, asynchronous to core_clk
+   * - core_rst_n
+     - in
+     - 1
+     - asynchronous
+     - north
+     - core reset, active low
+   * - apb_rst_n
+     - in
+     - 1
+     - asynchronous
+     - north
+     - APB reset, active low
+   * - gram_tvalid
+     - in
+     - 1
+     - core_clk
+     - west
+     - Gram stream valid
+   * - gram_tready
+     - out
+     - 1
+     - core_clk
+     - west
+     - Gram stream ready, low in core reset
+   * - gram_tdata
+     - in
+     - 128
+     - core_clk
+     - west
+     - four complex entries, entry e in bits 32e+31:32e, I in the low half
+   * - gram_tlast
+     - in
+     - 1
+     - core_clk
+     - west
+     - last beat of a frame, beat 67
+   * - gram_tuser
+     - in
+     - 12
+     - core_clk
+     - west
+     - on the first beat: tag in 7:0, method in 8 (0 CG, 1 GS), count - 1 in 11:9
+   * - sol_tvalid
+     - out
+     - 1
+     - core_clk
+     - east
+     - solution stream valid, low in core reset
+   * - sol_tready
+     - in
+     - 1
+     - core_clk
+     - east
+     - solution stream ready
+   * - sol_tdata
+     - out
+     - 128
+     - core_clk
+     - east
+     - x[4k] to x[4k+3] on beat k, packed as gram_tdata
+   * - sol_tlast
+     - out
+     - 1
+     - core_clk
+     - east
+     - last beat of a solution, beat 3
+   * - sol_tuser
+     - out
+     - 10
+     - core_clk
+     - east
+     - tag in 7:0, saturation in 8, framing error in 9, the same on all four beats
+   * - apb_psel, apb_penable, apb_pwrite
+     - in
+     - 1 each
+     - apb_clk
+     - north
+     - APB3 control
+   * - apb_paddr
+     - in
+     - 12
+     - apb_clk
+     - north
+     - byte address; bits 1:0 are ignored
+   * - apb_pwdata
+     - in
+     - 32
+     - apb_clk
+     - north
+     - write data
+   * - apb_prdata
+     - out
+     - 32
+     - apb_clk
+     - north
+     - read data
+   * - apb_pready
+     - out
+     - 1
+     - apb_clk
+     - north
+     - transfer done, low in APB reset
+   * - apb_pslverr
+     - out
+     - 1
+     - apb_clk
+     - north
+     - transfer error
+   * - apb_irq
+     - out
+     - 1
+     - apb_clk
+     - north
+     - level interrupt, low in APB reset
+   * - scan_en
+     - in
+     - 1
+     -
+     - north
+     - scan shift enable, also the clock gates' test enable; 0 in function
+   * - scan_in
+     - in
+     - 8
+     -
+     - north
+     - chain inputs; chains 0 to 6 on core_clk, chain 7 on apb_clk
+   * - scan_out
+     - out
+     - 8
+     -
+     - north
+     - chain outputs
+
+Gram stream
+-----------
+
+The stream is AXI4-Stream: a beat moves on a rising edge of core_clk where
+``gram_tvalid`` and ``gram_tready`` are both high. ``gram_tready`` is high when
+the slot is out of reset and the ingest can take a beat. At the start of a frame
+that also needs a free problem slot and ENABLE (CTRL bit 0) set. Within a frame
+``gram_tready`` can fall only when the ingest's four-beat buffer is full, which
+happens when the solver's reads hold the banks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - 68 beats, ``gram_tlast`` on beat 67 only
+     - the problem is solved
+   * - ``gram_tlast`` on beat k < 67
+     - short frame: it ends there, and its solution has the framing bit set
+   * - beat 67 without ``gram_tlast``
+     - long frame: beats are taken and dropped up to the one with ``gram_tlast``, and the solution has the framing bit set
+   * - ``gram_tuser`` on beats other than the first
+     - ignored
+   * - core reset in mid-frame
+     - the frame is dropped; the rest of it, if the builder goes on sending, forms a short or long frame
+   * - ENABLE cleared in mid-frame
+     - the frame completes; no new frame starts until ENABLE is set
+
+Solution stream
+---------------
+
+A solution is four beats. ``sol_tdata``, ``sol_tlast`` and ``sol_tuser`` hold
+steady while ``sol_tvalid`` is high and ``sol_tready`` low. The beats of one
+solution may have gaps between them. ``sol_tvalid`` never waits for
+``sol_tready``, so a receiver may wait for ``sol_tvalid`` before raising
+``sol_tready``. Solutions leave in frame order.
+
+Registers
+---------
+
+The APB interface is APB3, with one wait state on every transfer: ``apb_pready``
+is low in the first cycle of the access phase and high in the second. A transfer
+held off by an APB reset waits, with ``apb_pready`` low, until the reset ends and
+then completes with its one wait state. Addresses are byte addresses of 32-bit
+registers. An access to an address that no register uses completes with
+``apb_pslverr`` high, reads 0 and changes nothing. A write to a read-only
+register is ignored, without error.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x4D4D5301
+     - identification and version
+   * - 0x004
+     - CTRL
+     - RW
+     - 0x00000001
+     - bit 0 ENABLE: new frames are taken while set
+   * - 0x008
+     - STATUS
+     - RO
+     - see field
+     - bit 0 CORE_RESET: the core domain is in reset, as seen through its synchronizer
+   * - 0x00C
+     - RETIRED
+     - RO
+     - 0
+     - bits 7:0: problems retired, modulo 256
+   * - 0x010
+     - ERRORS
+     - RO
+     - 0
+     - bits 7:0: frames with a framing error, modulo 256; bits 15:8: solutions with the saturation bit, modulo 256
+   * - 0x014
+     - IRQ_STATUS
+     - RW1C
+     - 0
+     - bit 0 RETIRE, bit 1 FRAME, bit 2 SATURATION: the matching count has moved
+   * - 0x018
+     - IRQ_ENABLE
+     - RW
+     - 0
+     - the same bits
+   * - 0x01C
+     - SCRATCH
+     - RW
+     - 0
+     - 32 bits for the bus test
+
+Unused bits read 0. ``apb_irq`` is high while any bit is set in both IRQ_STATUS
+and IRQ_ENABLE, and follows them one apb_clk cycle later.
+
+The counts are the core's, seen through Gray-coded synchronizers, so they trail
+the solution stream by up to about 32 core_clk cycles for each event plus three
+apb_clk cycles. A count reaches the APB side one step at a time, and each step
+sets its IRQ_STATUS bit. RETIRED counts every solution, framing errors included.
+A reset of one domain alone leaves RETIRED and ERRORS as they were; only a reset
+of both clears them.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - A write of 1 to an IRQ_STATUS bit in the same cycle as a count step that sets it
+     - the bit is set: setting wins, so no event is lost
+   * - The solver's bank read and an ingest write in one cycle
+     - the solver's read goes first and the ingest write waits in the ingest buffer; no beat is lost, and ``gram_tready`` falls only if that buffer fills
+   * - A frame that ends while all three problem slots are full
+     - ``gram_tready`` stays low at the start of the next frame until a slot is free
+   * - A solution ready to retire while the previous one is still in the output buffer
+     - the solver stalls until the buffer is empty
+   * - An APB write to CTRL in the cycle in which a frame starts
+     - the frame start sees the synchronized ENABLE, which trails the register by two to three core_clk cycles; either outcome is allowed

@@ -1,0 +1,290 @@
+Trierarch-MMSE slot specification
+=================================
+
+The slot solves the regularized 16-user Gram system A x = b of a massive-MIMO
+uplink, where A = H^H H + σ²I is the 16 x 16 complex Hermitian matrix and
+b = H^H y, without forming an inverse. The Gram builder delivers A fully formed,
+regularization included. Each problem is solved by conjugate gradient (CG) or by
+Gauss-Seidel (GS) sweeps, with an iteration count of 1 to 8, starting from x = 0.
+The block is one flat hard macro, ``mmse_slot``, clocked at 1.1 GHz, and the chip
+places twelve copies of it.
+
+The port list, stream framing and register map are in the interface description
+(Trierarch-MMSE slot interface). This document defines what the slot computes,
+to the bit, and how it is built.
+
+Problem flow
+------------
+
+A problem arrives as one frame of 68 beats on the Gram stream, four complex
+entries a beat. Beats 0 to 63 carry A in row-major order: beat t holds row t/4,
+columns 4(t mod 4) to 4(t mod 4) + 3. Beats 64 to 67 carry b, four elements a
+beat. The first beat's ``gram_tuser`` carries the tag, the method and the
+iteration count.
+
+Four single-port SRAM banks of 256 words of 32 bits hold the problems. Column j
+of A and element j of b live in bank j mod 4, so entry e of every beat is written
+to bank e and all four banks share one address. A problem takes 68 words of each
+bank. The slot ring has three problem slots, at bank addresses 0, 68 and 136. At
+any time one slot is being loaded, one is being solved and one is queued. Slots
+are used in ring order, and solutions leave in the order in which their frames
+arrived.
+
+Each word holds one complex entry, I in bits 15:0 and Q in bits 31:16, exactly
+as it arrived.
+
+Number formats
+--------------
+
+All values are two's complement integers. The real values that they stand for
+are fixed by the Gram builder's scaling.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Width (I and Q each)
+     - Weight of the least significant bit
+   * - Matrix entry a (input)
+     - 16 bits
+     - 2^-14 (so A spans -2 to +2)
+   * - Right-hand side b (input)
+     - 16 bits
+     - 1 unit
+   * - Vectors x, r, p, Ap (internal)
+     - 18 bits
+     - 1/4 unit
+   * - Solution x (output)
+     - 16 bits
+     - 1 unit
+   * - Dot products r^H r and p^H Ap
+     - 40 bits, real
+     - 1/16 unit squared
+   * - Step sizes α and β
+     - 18 bits, real, never negative
+     - 2^-12
+
+The internal vectors carry two fractional bits more than the streams, so b enters
+as 4b, exactly, and the solution leaves rounded by two bits.
+
+Rounding and saturation
+^^^^^^^^^^^^^^^^^^^^^^^
+
+Every narrowing rounds to nearest with ties away from zero, then saturates.
+``round(v, s)`` is v / 2^s rounded so: for v >= 0 it is (v + 2^(s-1)) >> s, and
+for v < 0 it is -((-v + 2^(s-1)) >> s). ``sat(v, n)`` clamps v to
+[-2^(n-1), 2^(n-1) - 1]. Each saturation that changes a value sets the problem's
+saturation flag (see Solution and status). The complex operations below apply
+``round`` and ``sat`` to I and Q separately.
+
+Products and sums before a narrowing are exact. The matrix-vector sum of 16
+products of 16 by 18 bits fits 40 bits, so its accumulators never overflow. A
+dot product can reach +2^39 only when every term is at its extreme, and
+``sat(v, 40)`` then applies.
+
+Reciprocal and step sizes
+-------------------------
+
+Normalization
+^^^^^^^^^^^^^
+
+``norm(v)`` takes a 40-bit v > 0 and gives an 18-bit mantissa m, with
+2^17 <= m < 2^18, and a shift n:
+
+1. n is the number of leading zeros of v as a 40-bit word (n >= 1).
+2. M = v << n, so that bit 39 of M is set.
+3. m = (M + 2^21) >> 22. If m = 2^18, then m = 2^17 and n = n - 1.
+
+For v = 0, ``norm`` gives m = 0 and n = 0.
+
+Then v is close to m · 2^(22 - n).
+
+Reciprocal of a mantissa
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+``recip(m)`` gives an 18-bit unsigned q with q / 2^17 close to 2^17 / m, that is,
+the reciprocal of m / 2^17. It is a table seed and one Newton step:
+
+1. k = bits 16 to 11 of m (the six bits below the leading one).
+2. s = SEED[k], where SEED[k] is 65536 / (129 + 2k) rounded to nearest, that is
+   (131072 + 129 + 2k) div (258 + 4k). The 64 entries run from 508 (k = 0) to
+   257 (k = 63) and fit 9 bits.
+3. t = m · s (27 bits).
+4. c = 2^27 - t.
+5. y = s · c (36 bits).
+6. q = (y + 2^17) >> 18.
+
+q never exceeds 2^17, and its error is below 2^-13 of its value.
+
+Step-size quotient
+^^^^^^^^^^^^^^^^^^
+
+``quotient(num, den)`` forms num / den in the step-size format, for num >= 0 and
+den > 0:
+
+1. (mn, en) = norm(num) and (md, ed) = norm(den).
+2. P = mn · recip(md) (36 bits, unsigned).
+3. sh = 22 + en - ed.
+4. If sh >= 1, c = (P + 2^(sh-1)) >> sh; if sh <= 0, c = P << -sh.
+5. The result is c clamped to 2^17 - 1 (which sets the saturation flag when it
+   clamps).
+
+α = quotient(rs, pAp) and β = quotient(rs_new, rs). The hardware computes
+recip(md) of rs while the matrix pass runs, so β needs only the multiply and the
+format step once rs_new is known.
+
+Conjugate gradient
+------------------
+
+Scaling an 18-bit vector element v by an 18-bit step size γ is
+``scale(γ, v) = round(γ · v, 12)``, with the product exact (36 bits).
+
+Initialization:
+
+1. x = 0, r = 4b, p = r.
+2. rs = sat(Σ |r_i|², 40), where |r_i|² = r_I² + r_Q².
+3. halt = 0.
+
+Iteration k = 1 to count:
+
+1. Ap_i = sat(round(Σ_j A_ij p_j, 14), 18) for each row i. The complex product is
+   (a_I p_I - a_Q p_Q) + j(a_I p_Q + a_Q p_I).
+2. pAp = sat(Σ_i (p_I Ap_I + p_Q Ap_Q), 40), the real part of p^H Ap.
+3. If pAp <= 0 or rs = 0, halt is set and stays set for the rest of the problem.
+4. α = 0 if halt, else quotient(rs, pAp).
+5. x_i = sat(x_i + scale(α, p_i), 18) and r_i = sat(r_i - scale(α, Ap_i), 18),
+   for every i.
+6. In the last iteration the problem ends here. Otherwise:
+7. rs_new = sat(Σ |r_i|², 40).
+8. β = 0 if halt, else quotient(rs_new, rs).
+9. p_i = sat(r_i + scale(β, p_i), 18).
+10. rs = rs_new.
+
+With halt set, α = β = 0, so x and r stop changing and p = r. This keeps a
+converged x when the residual reaches the rounding floor (pAp rounds to 0) and
+never divides by zero. The iteration schedule is unchanged by halt.
+
+Gauss-Seidel
+------------
+
+Initialization: x = 0, the r slot holds 4b, and for each row i the diagonal
+reciprocal is prepared from a = Re(A_ii), the I half of the diagonal entry (its Q
+half is used only in the row sums):
+
+- if a <= 0, row i is never updated;
+- otherwise (m, n) = norm(a), taking a as a 40-bit value, and d_i = recip(m).
+  Because a has at most 15 magnitude bits, 25 <= n <= 39 and m is exact.
+
+A sweep visits the rows in order i = 0 to 15, and each row sees the x values
+already updated in this sweep:
+
+1. g_i = sat(round(Σ_j A_ij x_j, 14), 18), over all j including i.
+2. e_i = sat(4b_i - g_i, 18).
+3. Δ_i = sat(round(e_i · d_i, 42 - n_i), 18), with the product exact.
+4. x_i = sat(x_i + Δ_i, 18).
+
+The count gives the number of sweeps.
+
+Solution and status
+-------------------
+
+The solution is x_out_i = sat(round(x_i, 2), 16) for i = 0 to 15, in the
+solution stream's four beats. With each solution the slot returns the tag of its
+frame and two status bits:
+
+- saturation: some narrowing of this problem saturated (a vector element, a dot
+  product, a step size or the output);
+- framing error: the frame did not have exactly 68 beats with ``gram_tlast`` on
+  the last one. Such a frame is not solved. Its solution is all zeros, with the
+  saturation bit clear, and it leaves in its turn like any other.
+
+Framing
+^^^^^^^
+
+``gram_tlast`` always ends a frame, and the next beat starts a new one. A frame
+that ends before beat 67 is short. A frame whose beat 67 lacks ``gram_tlast`` is
+long, and its beats after 67 are accepted and discarded until the beat with
+``gram_tlast``. Tag, method and count are taken from the first beat of the frame.
+A core reset in mid-frame therefore costs one solution with the framing bit set,
+after which frames line up again.
+
+Throughput and latency
+----------------------
+
+A CG iteration takes about 125 to 140 cycles with four lanes, so a
+four-iteration CG problem retires at most every 600 cycles when problems arrive
+back to back. The matrix-vector pass takes 256 / LANES cycles of issue.
+
+Latency is counted from the last beat of a frame to the last beat of its
+solution, with ``sol_tready`` held high and no other problem in the slot. It is
+at most 300 + 150 · count cycles for CG, 300 + 450 · count cycles for GS and 300
+cycles for a frame with a framing error.
+
+Resets
+------
+
+Each clock domain has its own reset: ``core_rst_n`` for core_clk and
+``apb_rst_n`` for apb_clk, both active low and asynchronous at the pins. Each is
+held low for at least 8 cycles of apb_clk (80 ns) while both clocks run. The
+logic of a domain is reset synchronously, from the second rising edge of its
+clock after the pin falls until the second rising edge after the pin rises.
+
+A core reset alone empties the slot. Frames in the ingest, problems in the banks
+and solutions not yet sent are dropped. The APB registers keep their values, and
+the retired and error counts are not cleared.
+
+An APB reset alone returns the APB registers to their reset values and drops the
+interrupt. The slot goes on solving, and the counts are not cleared.
+
+Only a reset of both domains at once clears the retired and error counts.
+
+Port behaviour in reset: from the second rising edge after its domain's reset
+pin falls until that reset ends, ``gram_tready``, ``sol_tvalid``, ``apb_pready``
+and ``apb_irq`` are low. A transfer that completes up to that edge is taken
+normally, and is then lost to the reset. In the first cycle after the reset ends
+each port can take a transfer.
+
+Clock-domain crossings
+----------------------
+
+The APB block lives in the apb_clk domain and the rest of the slot in core_clk.
+Only these signals cross:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Direction
+     - Scheme
+   * - ENABLE (CTRL bit 0)
+     - APB to core
+     - level, two-flop synchronizer
+   * - retired count, framing error count, saturation count (8 bits each)
+     - core to APB
+     - Gray code, two-flop synchronizer on each bit
+   * - core reset notice
+     - core to APB
+     - level, two-flop synchronizer
+   * - APB reset notice
+     - APB to core
+     - level, two-flop synchronizer
+   * - raw resets
+     - pin to each domain
+     - two-flop reset synchronizer
+
+Rules for the Gray counts:
+
+- The core-side Gray count moves at most one step in 32 core_clk cycles, so that
+  the APB side never samples two steps at once. Events that come faster are
+  counted in a binary count beside it and passed on one step at a time.
+- The core-side counts are cleared only when the core is in reset and the APB
+  reset notice is also present, that is, in a reset of both domains. A reset of
+  one domain alone never makes a Gray count jump.
+- The APB side keeps the last count that it has seen. During an APB reset that
+  register is loaded from the synchronizer's output rather than cleared, so the
+  first comparison after the reset finds no difference. The synchronizers
+  themselves have no reset and run through both resets.
+- An interrupt status bit is set when the synchronized count differs from the
+  last count seen.
+
+There are no request toggles.
