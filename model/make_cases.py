@@ -1,0 +1,354 @@
+#!/usr/bin/env python3
+# Vector files for the testbenches, written into tests/cases/.
+#
+# Every file is read with $readmemh into logic [127:0] mem [0:DEPTH-1]. Lines
+# that start with // are comments. Word 0 holds the number of records N in
+# bits 15:0 and the records follow from word 1.
+#
+# Slot files (cg_random, gs_random, counts, edge, frames, workload): a record
+# is 80 words.
+#   word 0       bits 11:0 gram_tuser of the first beat, bits 27:16 beat count B
+#                (68 for a good frame), gram_tlast on beat B-1 only
+#   words 1-68   gram_tdata of beats 0 to 67; beats past B are zero, and beats
+#                68 to B-1 of a long frame are the bench's own choice
+#   words 69-72  expected sol_tdata of beats 0 to 3
+#   word 73      expected sol_tuser in bits 9:0
+#   words 74-79  zero
+#
+# Scalar unit files: a record is one word.
+#   scalar_recip     bits 17:0 m, bits 49:32 recip(m)
+#   scalar_quotient  bits 39:0 num, bits 79:40 den, bits 97:80 quotient,
+#                    bit 100 set when the quotient was clamped
+#   scalar_diag      bits 39:0 a (sign-extended), bits 57:40 diag_recip,
+#                    bits 68:64 diag_shift, bit 72 diag_skip; recip and shift
+#                    are zero and unchecked when skip is set
+#   scalar_ops       bits 2:0 op_code, bits 47:8 op_value, bits 81:64 expected
+#                    step, bit 96 expected halt, bit 100 expected saturated,
+#                    bit 104 set when step is checked (PAP and RSNEW); the
+#                    expectations hold once the op's latency has passed
+
+import math
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import mmse_model as model
+
+COMMAND = "python3 model/make_cases.py"
+RECORD_WORDS = 80
+SEED = 20240611
+
+OP_START = 0
+OP_RS = 1
+OP_PAP = 2
+OP_RSNEW = 3
+OP_DIAG = 4
+
+
+def write_file(directory, name, description, words):
+    lines = ["// made by: " + COMMAND]
+    lines += ["// " + line for line in description]
+    lines.append("%032x" % len(words))
+    lines += ["%032x" % (w & ((1 << 128) - 1)) for w in words]
+    with open(os.path.join(directory, name), "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
+def write_records(directory, name, description, records):
+    words = []
+    for record in records:
+        assert len(record) == RECORD_WORDS
+        words.extend(record)
+    lines = ["// made by: " + COMMAND]
+    lines += ["// " + line for line in description]
+    lines.append("%032x" % len(records))
+    lines += ["%032x" % w for w in words]
+    with open(os.path.join(directory, name), "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
+SLOT_FORMAT = [
+    "word 0: record count N; then N records of 80 words",
+    "record word 0: bits 11:0 first gram_tuser, bits 27:16 beat count B (tlast on beat B-1)",
+    "record words 1-68: gram_tdata of beats 0-67 (zero past B; beats 68..B-1 of a long frame are free)",
+    "record words 69-72: expected sol_tdata beats 0-3; word 73: expected sol_tuser bits 9:0",
+]
+
+
+# scalar unit vectors
+
+def recip_cases(rng):
+    values = [1 << 17, (1 << 18) - 1]
+    for k in range(64):
+        low = (1 << 17) + (k << 11)
+        values += [low, low + 1, low + (1 << 10), low + (1 << 11) - 1]
+        values += [low + rng.randrange(1 << 11) for _ in range(4)]
+    values += [rng.randrange(1 << 17, 1 << 18) for _ in range(256)]
+    return [m | (model.recip(m) << 32) for m in values]
+
+
+def random_width(rng, low_bits, high_bits):
+    bits = rng.randint(low_bits, high_bits)
+    return rng.randrange(1 << (bits - 1), 1 << bits)
+
+
+def rounding_up(rng, bits):
+    # the 19 top bits all ones, so the mantissa rounds up to 2^18
+    value = ((1 << 19) - 1) << (bits - 19)
+    return value | rng.randrange(1 << (bits - 19)) if bits > 19 else value
+
+
+def quotient_cases(rng):
+    top = (1 << 39) - 1
+    pairs = [(0, 1), (0, top), (1, 1), (top, top), (top, 1), (1, top)]
+    pairs += [(0, random_width(rng, 1, 39)) for _ in range(8)]
+    for _ in range(16):
+        value = random_width(rng, 1, 39)
+        pairs.append((value, value))
+
+    # every format shift from -17 to 40
+    for delta in range(-18, 39):
+        for _ in range(6):
+            den_bits = rng.randint(max(1, 1 - delta), min(39, 39 - delta))
+            num_bits = den_bits + delta
+            num = rng.randrange(1 << (num_bits - 1), 1 << num_bits)
+            den = rng.randrange(1 << (den_bits - 1), 1 << den_bits)
+            pairs.append((num, den))
+
+    # normalization rounding up to 2^18
+    for bits in (19, 20, 24, 30, 39):
+        pairs.append((rounding_up(rng, bits), random_width(rng, 1, 39)))
+        pairs.append((random_width(rng, 1, 39), rounding_up(rng, bits)))
+        pairs.append((rounding_up(rng, bits), rounding_up(rng, bits)))
+
+    # clamp boundary near 32
+    found = {value: 0 for value in (model.STEP_MAX, model.STEP_MAX + 1)}
+    while min(found.values()) < 6:
+        den = random_width(rng, 8, 34)
+        num = 32 * den + rng.randint(-den // 64, den // 64)
+        if num <= 0 or num > top:
+            continue
+        c = model.quotient_unclamped(num, den)
+        if c in found and found[c] < 6:
+            found[c] += 1
+            pairs.append((num, den))
+    pairs += [(random_width(rng, 20, 39), random_width(rng, 1, 16)) for _ in range(16)]
+
+    # typical step sizes
+    for _ in range(300):
+        den = random_width(rng, 20, 39)
+        ratio = math.exp(rng.uniform(math.log(1e-4), math.log(40.0)))
+        num = min(top, max(0, int(den * ratio)))
+        pairs.append((num, den))
+    pairs += [(rng.randrange(top + 1), rng.randrange(1, top + 1)) for _ in range(100)]
+
+    words = []
+    for num, den in pairs:
+        status = model.Status()
+        q = model.quotient(num, den, status)
+        words.append(num | (den << 40) | (q << 80) | (int(status.saturated) << 100))
+    return words
+
+
+def diag_word(a):
+    d, n, skip = model.diagonal_reciprocal(a)
+    shift = 0 if skip else 42 - n
+    return (a & ((1 << 40) - 1)) | (d << 40) | (shift << 64) | (int(skip) << 72)
+
+
+def diag_cases(rng):
+    values = [0, -1, -2, -32768, -16384, 32767, 1, 2, 3]
+    for bits in range(1, 16):
+        values += [(1 << bits) - 1, 1 << (bits - 1), (1 << (bits - 1)) + 1]
+        values += [rng.randrange(1 << (bits - 1), 1 << bits) for _ in range(4)]
+    values += [rng.randrange(4000, 20000) for _ in range(120)]
+    values += [rng.randrange(-32768, 32768) for _ in range(60)]
+    values = [v for v in values if -32768 <= v <= 32767]
+    return [diag_word(a) for a in values]
+
+
+def op_word(code, value, step=None, halt=False, saturated=False):
+    word = code | ((value & ((1 << 40) - 1)) << 8)
+    word |= (int(halt) << 96) | (int(saturated) << 100)
+    if step is not None:
+        word |= (step << 64) | (1 << 104)
+    return word
+
+
+class ScalarReference:
+    """Op-level view of the scalar unit, built on the model's quotient."""
+
+    def __init__(self):
+        self.words = []
+        self.rs = 0
+        self.halt = False
+        self.status = model.Status()
+
+    def start(self):
+        self.rs = 0
+        self.halt = False
+        self.status = model.Status()
+        self.words.append(op_word(OP_START, 0))
+
+    def residual(self, rs):
+        self.rs = rs
+        self.words.append(op_word(OP_RS, rs, None, self.halt, self.status.saturated))
+
+    def pap(self, pap):
+        if pap <= 0 or self.rs == 0:
+            self.halt = True
+        alpha = 0 if self.halt else model.quotient(self.rs, pap, self.status)
+        self.words.append(op_word(OP_PAP, pap, alpha, self.halt, self.status.saturated))
+        return alpha
+
+    def residual_new(self, rs_new):
+        beta = 0 if self.halt else model.quotient(rs_new, self.rs, self.status)
+        self.rs = rs_new
+        self.words.append(op_word(OP_RSNEW, rs_new, beta, self.halt, self.status.saturated))
+        return beta
+
+
+def replay_trace(scalar, trace, initial_rs):
+    scalar.start()
+    scalar.residual(initial_rs)
+    for record in trace:
+        alpha = scalar.pap(record["pAp"])
+        assert alpha == record["alpha"]
+        if "rs_new" in record:
+            beta = scalar.residual_new(record["rs_new"])
+            assert beta == record["beta"]
+
+
+def scalar_op_cases(rng, problems):
+    scalar = ScalarReference()
+    for A, b, count in problems:
+        status = model.Status()
+        initial_rs = model.energy(model.Status(), model.widen_rhs(b))
+        _, _, trace = model.cg_solve(A, b, count, status)
+        replay_trace(scalar, trace, initial_rs)
+
+    top = (1 << 39) - 1
+    scripted = [
+        (1 << 30, [-5, 1 << 20], [1 << 29]),
+        (0, [1 << 30], [0]),
+        (1 << 30, [0], [1 << 28]),
+        (1 << 36, [1 << 20, 1 << 30], [1 << 35]),
+        (top, [top, 1], [top]),
+        (1 << 30, [-(1 << 39), 1 << 30], [1 << 30]),
+        (12345, [12345 * 8, 99], [5000]),
+    ]
+    for rs, paps, rs_news in scripted:
+        scalar.start()
+        scalar.residual(rs)
+        for index, pap in enumerate(paps):
+            scalar.pap(pap)
+            if index < len(rs_news):
+                scalar.residual_new(rs_news[index])
+
+    for _ in range(20):
+        scalar.start()
+        scalar.residual(random_width(rng, 10, 39))
+        for _ in range(rng.randint(1, 8)):
+            scalar.pap(rng.choice([random_width(rng, 10, 39), random_width(rng, 1, 20),
+                                   -random_width(rng, 1, 39)]))
+            scalar.residual_new(rng.choice([0, random_width(rng, 1, 39)]))
+    return scalar.words
+
+
+# problems
+
+def complex_gaussian(rng, deviation):
+    return complex(rng.gauss(0.0, deviation), rng.gauss(0.0, deviation)) / math.sqrt(2.0)
+
+
+def quantize(value, low=-32768, high=32767):
+    result = int(math.floor(value + 0.5))
+    return min(high, max(low, result))
+
+
+def random_problem(rng, antennas=64, users=16, noise_range=(0.01, 0.3), gain_range=(0.3, 1.0),
+                   amplitude=6000.0):
+    gain = rng.uniform(*gain_range)
+    noise = rng.uniform(*noise_range)
+    deviation = math.sqrt(gain / antennas)
+    H = [[complex_gaussian(rng, deviation) for _ in range(users)] for _ in range(antennas)]
+    levels = (-3, -1, 1, 3)
+    symbols = [complex(rng.choice(levels), rng.choice(levels)) * amplitude / 3.0 for _ in range(users)]
+    y = []
+    for row in H:
+        value = sum(h * s for h, s in zip(row, symbols))
+        y.append(value + complex_gaussian(rng, math.sqrt(noise) * amplitude / 3.0))
+
+    A = [[None] * users for _ in range(users)]
+    for i in range(users):
+        for j in range(i, users):
+            total = sum(H[k][i].conjugate() * H[k][j] for k in range(antennas))
+            if i == j:
+                total += noise
+                A[i][i] = (quantize(total.real * (1 << 14)), 0)
+            else:
+                entry = (quantize(total.real * (1 << 14)), quantize(total.imag * (1 << 14)))
+                A[i][j] = entry
+                A[j][i] = (entry[0], quantize(-total.imag * (1 << 14)))
+    b = []
+    for j in range(users):
+        total = sum(H[k][j].conjugate() * y[k] for k in range(antennas))
+        b.append((quantize(total.real), quantize(total.imag)))
+    return A, b
+
+
+def diagonal_matrix(value):
+    return [[(value, 0) if i == j else (0, 0) for j in range(16)] for i in range(16)]
+
+
+def good_record(A, b, tag, method, count):
+    beats = model.pack_problem(A, b)
+    tuser = model.make_tuser(tag, method, count)
+    out_beats, out_tuser = model.solve_frame(beats, tuser)
+    return [tuser | (len(beats) << 16)] + beats + out_beats + [out_tuser] + [0] * 6
+
+
+def framing_record(rng, length, tag, method, count):
+    tuser = model.make_tuser(tag, method, count)
+    beats = [rng.getrandbits(128) for _ in range(length)]
+    out_beats, out_tuser = model.solve_frame(beats, tuser)
+    sent = beats[:model.FRAME_BEATS] + [0] * max(0, model.FRAME_BEATS - length)
+    return [tuser | (length << 16)] + sent + out_beats + [out_tuser] + [0] * 6
+
+
+def main():
+    directory = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
+    os.makedirs(directory, exist_ok=True)
+    rng = random.Random(SEED)
+
+    write_file(directory, "scalar_recip.hex", [
+        "recip(m) for every table row and at random",
+        "word 0: record count N; each record bits 17:0 m, bits 49:32 recip(m)",
+    ], recip_cases(rng))
+
+    write_file(directory, "scalar_quotient.hex", [
+        "quotient(num, den) over every format shift, clamping, num = 0 and rounding up",
+        "word 0: record count N; each record bits 39:0 num, bits 79:40 den,",
+        "bits 97:80 quotient, bit 100 clamped",
+    ], quotient_cases(rng))
+
+    write_file(directory, "scalar_diag.hex", [
+        "DIAG op: a = Re(A_ii) gives diag_recip = recip(m), diag_shift = 42 - n, diag_skip = (a <= 0)",
+        "word 0: record count N; each record bits 39:0 a, bits 57:40 diag_recip,",
+        "bits 68:64 diag_shift, bit 72 diag_skip (recip and shift unchecked when skip is set)",
+    ], diag_cases(rng))
+
+    op_problems = [random_problem(rng) + (rng.randint(1, 8),) for _ in range(12)]
+    op_problems.append((diagonal_matrix(6554), [(1001, -733)] * 16, 3))
+    op_problems.append((diagonal_matrix(164), [(30000, -30000)] * 16, 2))
+    write_file(directory, "scalar_ops.hex", [
+        "op sequences of CG problems and scripted halts and clamps, each opened by START",
+        "word 0: record count N; each record bits 2:0 op_code, bits 47:8 op_value,",
+        "bits 81:64 expected step, bit 96 expected halt, bit 100 expected saturated,",
+        "bit 104 step checked (PAP and RSNEW); expectations hold after the op's latency",
+    ], scalar_op_cases(rng, op_problems))
+
+
+if __name__ == "__main__":
+    main()
