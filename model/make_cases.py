@@ -317,6 +317,152 @@ def framing_record(rng, length, tag, method, count):
     return [tuser | (length << 16)] + sent + out_beats + [out_tuser] + [0] * 6
 
 
+def skipped_rows_saturate(A, b, count):
+    # a row with a <= 0 is never computed; make sure the vectors do not depend on that
+    status = model.Status()
+    x = [(0, 0)] * model.USERS
+    rhs = model.widen_rhs(b)
+    _, _, diagonal = model.gs_solve(A, b, count)
+    scratch = model.Status()
+    for _ in range(count):
+        for i in range(model.USERS):
+            d, n, skip = diagonal[i]
+            if skip:
+                g = model.narrow_complex(scratch, model.row_sum(A[i], x), 14, 18)
+                scratch.narrow(model.sat(rhs[i][0] - g[0], 18))
+                scratch.narrow(model.sat(rhs[i][1] - g[1], 18))
+            else:
+                model.gs_row(status, A, rhs, x, i, d, n)
+    return scratch.saturated
+
+
+def halted_passes_saturate(A, b, count):
+    # the matrix pass still runs after halt; keep the vectors free of that question
+    _, _, trace = model.cg_solve(A, b, count)
+    return any(record["halt_before"] and record["matrix_saturations"] for record in trace)
+
+
+def converged_halt_rhs(rng, A):
+    while True:
+        b = [(rng.randrange(-3000, 3000), rng.randrange(-3000, 3000)) for _ in range(16)]
+        _, _, trace = model.cg_solve(A, b, 4)
+        first, second = trace[0], trace[1]
+        if not first["halt"] and second["halt"] and second["pAp"] == 0 and second["rs"] > 0:
+            return b
+
+
+def output_saturation_cg():
+    for a in range(16383, 16000, -1):
+        A = diagonal_matrix(a)
+        for value in range(32767, 32000, -1):
+            b = [(value, -value)] + [(value, value)] * 15
+            status = model.Status()
+            x, _, _ = model.cg_solve(A, b, 1, status)
+            if status.saturated:
+                continue
+            model.output_round(status, x)
+            if status.saturated:
+                return A, b
+    raise RuntimeError("no output-only saturation case found")
+
+
+def with_diagonal(A, row, value):
+    A = [list(r) for r in A]
+    A[row][row] = (value, A[row][row][1])
+    return A
+
+
+def non_hermitian(rng, A):
+    A = [list(r) for r in A]
+    for i in range(16):
+        A[i][i] = (A[i][i][0], rng.randrange(-800, 800))
+        for j in range(16):
+            if i != j:
+                A[i][j] = (A[i][j][0] + rng.randrange(-300, 300), A[i][j][1] + rng.randrange(-300, 300))
+    return A
+
+
+def edge_problems(rng):
+    cases = []
+    halt_matrix = diagonal_matrix(6554)
+    cases.append(("CG halt in iteration 2 (pAp rounds to 0, rs > 0)",
+                  halt_matrix, converged_halt_rhs(rng, halt_matrix), model.METHOD_CG, 4))
+    zero = [(0, 0)] * 16
+    random_a, random_b = random_problem(rng)
+    cases.append(("CG with b = 0 (rs = 0)", random_a, zero, model.METHOD_CG, 3))
+    cases.append(("GS with b = 0", random_a, zero, model.METHOD_GS, 2))
+
+    tiny = diagonal_matrix(164)
+    huge = [(30000, -30000), (-32768, 32767), (32767, 32767), (-30000, -30000)] * 4
+    cases.append(("CG tiny A, huge b (alpha clamps, x saturates)", tiny, huge, model.METHOD_CG, 2))
+    cases.append(("GS tiny A, huge b (delta saturates)", tiny, huge, model.METHOD_GS, 2))
+    cases.append(("CG rs and pAp saturate at 40 bits", diagonal_matrix(16384),
+                  [(-32768, -32768)] * 16, model.METHOD_CG, 1))
+
+    extreme = [[(32767, -32768)] * 16 for _ in range(16)]
+    cases.append(("CG all entries extreme (Ap saturates)", extreme, [(32767, -32768)] * 16,
+                  model.METHOD_CG, 2))
+    cases.append(("GS all entries extreme (g saturates)", extreme, [(32767, -32768)] * 16,
+                  model.METHOD_GS, 2))
+
+    skipped = with_diagonal(with_diagonal(random_a, 3, 0), 9, -100)
+    cases.append(("GS rows 3 and 9 with a <= 0", skipped, random_b, model.METHOD_GS, 4))
+    cases.append(("CG on the same indefinite matrix", skipped, random_b, model.METHOD_CG, 4))
+    negative = diagonal_matrix(-8192)
+    cases.append(("CG negative definite (pAp < 0 halts at once)", negative, random_b, model.METHOD_CG, 2))
+    cases.append(("GS every diagonal negative (no row updated)", negative, random_b, model.METHOD_GS, 2))
+
+    gs_matrix = diagonal_matrix(16383)
+    gs_rhs = [(32766, -32766)] + [(1000, -1000)] * 15
+    cases.append(("GS output rounding saturates alone", gs_matrix, gs_rhs, model.METHOD_GS, 1))
+    cg_matrix, cg_rhs = output_saturation_cg()
+    cases.append(("CG output rounding saturates alone", cg_matrix, cg_rhs, model.METHOD_CG, 1))
+
+    asymmetric = non_hermitian(rng, random_a)
+    cases.append(("CG non-Hermitian A with imaginary diagonal", asymmetric, random_b, model.METHOD_CG, 3))
+    cases.append(("GS non-Hermitian A with imaginary diagonal", asymmetric, random_b, model.METHOD_GS, 3))
+
+    small = [(rng.randrange(-3, 4), rng.randrange(-3, 4)) for _ in range(16)]
+    cases.append(("CG small b near the rounding floor", random_a, small, model.METHOD_CG, 8))
+    cases.append(("GS small b near the rounding floor", random_a, small, model.METHOD_GS, 8))
+    big_a, big_b = random_problem(rng, noise_range=(0.01, 0.02), gain_range=(0.2, 0.25), amplitude=50000.0)
+    cases.append(("CG large symbols, x saturates", big_a, big_b, model.METHOD_CG, 6))
+    cases.append(("GS large symbols, x saturates", big_a, big_b, model.METHOD_GS, 6))
+    return cases
+
+
+def problem_records(problems, first_tag):
+    records = []
+    for index, (A, b, method, count) in enumerate(problems):
+        assert not (method == model.METHOD_GS and skipped_rows_saturate(A, b, count))
+        assert not (method == model.METHOD_CG and halted_passes_saturate(A, b, count))
+        records.append(good_record(A, b, (first_tag + index) & 0xFF, method, count))
+    return records
+
+
+def frame_records(rng):
+    problems = [random_problem(rng) for _ in range(5)]
+    plan = [
+        ("good", 0), ("short", 1), ("good", 1), ("short", 67), ("short", 40), ("long", 69),
+        ("good", 2), ("long", 100), ("short", 2), ("long", 300), ("good", 3), ("long", 4095),
+        ("short", 66), ("good", 4),
+    ]
+    records = []
+    for index, (kind, value) in enumerate(plan):
+        tag = (0xC0 + index) & 0xFF
+        if kind == "good":
+            A, b = problems[value]
+            method = value % 2
+            records.append(good_record(A, b, tag, method, 2))
+        else:
+            records.append(framing_record(rng, value, tag, rng.randrange(2), rng.randint(1, 8)))
+    return records
+
+
+def saturated_count(records):
+    return sum((record[73] >> 8) & 1 for record in records)
+
+
 def main():
     directory = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
     os.makedirs(directory, exist_ok=True)
@@ -348,6 +494,37 @@ def main():
         "bits 81:64 expected step, bit 96 expected halt, bit 100 expected saturated,",
         "bit 104 step checked (PAP and RSNEW); expectations hold after the op's latency",
     ], scalar_op_cases(rng, op_problems))
+
+    cg = [random_problem(rng) + (model.METHOD_CG, rng.randint(1, 8)) for _ in range(20)]
+    records = problem_records(cg, 0x00)
+    write_records(directory, "cg_random.hex", ["random Gram problems solved by CG, counts 1 to 8"]
+                  + SLOT_FORMAT, records)
+
+    gs = [random_problem(rng) + (model.METHOD_GS, rng.randint(1, 8)) for _ in range(16)]
+    records = problem_records(gs, 0x20)
+    write_records(directory, "gs_random.hex", ["random Gram problems solved by GS, counts 1 to 8"]
+                  + SLOT_FORMAT, records)
+
+    A, b = random_problem(rng)
+    counts = [(A, b, method, count) for method in (model.METHOD_CG, model.METHOD_GS) for count in range(1, 9)]
+    records = problem_records(counts, 0x40)
+    write_records(directory, "counts.hex", ["one problem by CG, then by GS, with counts 1 to 8"]
+                  + SLOT_FORMAT, records)
+
+    edges = edge_problems(rng)
+    records = problem_records([case[1:] for case in edges], 0x80)
+    listing = ["record %d (tag 0x%02x): %s" % (k, 0x80 + k, case[0]) for k, case in enumerate(edges)]
+    write_records(directory, "edge.hex", ["edge cases"] + listing + SLOT_FORMAT, records)
+
+    records = frame_records(rng)
+    write_records(directory, "frames.hex",
+                  ["good frames between short (tlast before beat 67) and long (no tlast on beat 67) ones"]
+                  + SLOT_FORMAT, records)
+
+    workload = [random_problem(rng) + (model.METHOD_CG, 4) for _ in range(16)]
+    records = problem_records(workload, 0xE0)
+    write_records(directory, "workload.hex", ["back-to-back four-iteration CG problems"]
+                  + SLOT_FORMAT, records)
 
 
 if __name__ == "__main__":

@@ -23,11 +23,16 @@ METHOD_GS = 1
 class Status:
     def __init__(self):
         self.saturated = False
+        self.events = 0
+
+    def flag(self):
+        self.saturated = True
+        self.events += 1
 
     def narrow(self, result):
         value, saturated = result
         if saturated:
-            self.saturated = True
+            self.flag()
         return value
 
 
@@ -110,7 +115,7 @@ def quotient(num, den, status=None):
     c = quotient_unclamped(num, den)
     if c > STEP_MAX:
         if status is not None:
-            status.saturated = True
+            status.flag()
         return STEP_MAX
     return c
 
@@ -199,7 +204,9 @@ class ConjugateGradient:
 
     def iterate(self, last):
         record = {"rs": self.rs, "halt_before": self.halt}
+        events = self.status.events
         self.matrix_pass()
+        record["matrix_saturations"] = self.status.events - events
         self.check_halt()
         self.step_alpha()
         self.update_solution()
