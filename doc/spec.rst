@@ -91,11 +91,13 @@ Normalization
 ``norm(v)`` takes a 40-bit v > 0 and gives an 18-bit mantissa m, with
 2^17 <= m < 2^18, and a shift n:
 
-1. n is the number of leading zeros of v as a 40-bit word (n >= 1).
+1. n is the number of leading zeros of v as a 40-bit word (n >= 1, since v is
+   positive).
 2. M = v << n, so that bit 39 of M is set.
 3. m = (M + 2^21) >> 22. If m = 2^18, then m = 2^17 and n = n - 1.
 
-For v = 0, ``norm`` gives m = 0 and n = 0.
+For v = 0, ``norm`` gives m = 0 and n = 0. After the rounding carry n can be 0
+(v = 2^39 - 1 gives m = 2^17 and n = 0).
 
 Then v is close to m · 2^(22 - n).
 
@@ -137,7 +139,9 @@ Conjugate gradient
 ------------------
 
 Scaling an 18-bit vector element v by an 18-bit step size γ is
-``scale(γ, v) = round(γ · v, 12)``, with the product exact (36 bits).
+``scale(γ, v) = round(γ · v, 12)``, with the product exact (36 bits). The scaled
+value is not narrowed on its own; only the sum that it enters is saturated to 18
+bits.
 
 Initialization:
 
@@ -160,7 +164,8 @@ Iteration k = 1 to count:
 9. p_i = sat(r_i + scale(β, p_i), 18).
 10. rs = rs_new.
 
-With halt set, α = β = 0, so x and r stop changing and p = r. This keeps a
+With halt set, α = β = 0, so x and r stop changing and p = r. The passes still
+run, and a saturation in them (of Ap or pAp, say) still sets the saturation flag. This keeps a
 converged x when the residual reaches the rounding floor (pAp rounds to 0) and
 never divides by zero. The iteration schedule is unchanged by halt.
 
@@ -171,7 +176,8 @@ Initialization: x = 0, the r slot holds 4b, and for each row i the diagonal
 reciprocal is prepared from a = Re(A_ii), the I half of the diagonal entry (its Q
 half is used only in the row sums):
 
-- if a <= 0, row i is never updated;
+- if a <= 0, row i is skipped in every sweep: x_i keeps its value, and the
+  row's sums set no saturation flag;
 - otherwise (m, n) = norm(a), taking a as a 40-bit value, and d_i = recip(m).
   Because a has at most 15 magnitude bits, 25 <= n <= 39 and m is exact.
 

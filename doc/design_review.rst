@@ -1,0 +1,114 @@
+Design review of the slot plan
+==============================
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. Each row below is a failing case that they could
+show, with the change that the plan took and the test or run that covers it.
+Cases 10 to 12 came from a second reading of the plan and the requirements.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The stall rises while two solver reads are in flight (one word on the SRAM output, one in the capture
+       register). The stalled operand register takes neither, one word is overwritten, and Ap or the loaded r
+       and p come out wrong with no status.
+     - high
+     - Each bank has a two-entry read buffer outside the stall gate that catches both words and hands them on
+       first after the release. The sequencer issues no read while stalled.
+     - Bench run ``test=backpressure``, bit-exact against the model, with the stall released at every cycle
+       offset.
+   * - 2
+     - One problem arrives and the input goes idle. A starvation stall freezes the copy of x, so the last
+       solution never leaves. A stall taken two edges after ``sol_tready`` falls overflows a two-entry skid,
+       and a receiver that waits for ``sol_tvalid`` deadlocks a stall keyed to ``sol_tready``.
+     - high
+     - A four-beat output FIFO holds a whole solution. A problem retires only into an empty FIFO, the stall
+       comes from FIFO occupancy and the slot ring, and ``sol_tready`` reads only the FIFO. Starvation stalls
+       only after the copy is complete.
+     - Bench runs ``test=starvation`` (one problem, then 5,000 idle cycles, within the latency bound) and
+       ``test=backpressure`` (random and long ``sol_tready`` lows, and a receiver that waits for
+       ``sol_tvalid``).
+   * - 3
+     - The ingest writes a beat in the last free cycle before a pass. Its words for B1 and B3 pass through
+       channel registers and reach those banks in the first cycle of the pass, where the solver's read wins
+       and two entries are lost. This recurs at every pass start and stall release.
+     - high
+     - Arbitration is decided at each bank's own port, every bank's write path has the same number of
+       registers, and the sequencer raises its read request a fixed number of cycles ahead of each pass.
+     - Bench run ``test=workload`` with ``gram_tvalid`` held high, bit-exact, and the assertion in
+       ``mmse_sram_bank`` that a read and a write never meet in one cycle.
+   * - 4
+     - ``core_rst_n`` falls just before an edge. The two-flop synchronizer resets the ingest two edges later,
+       while ``gram_tready`` is still high, so a beat is taken on the edge that clears it. ``apb_pready`` lags
+       ``apb_rst_n`` in the same way, and an APB write is acknowledged and dropped.
+     - high
+     - ``gram_tready``, ``sol_tvalid``, ``apb_pready`` and ``apb_irq`` are gated by their domain's
+       synchronized reset after their flops, and the specification states port behaviour from the second
+       edge after the pin falls.
+     - Bench run ``test=reset_alone``: each reset alone, asserted at every phase of a Gram beat, a solution
+       beat and an APB access; it fails on any handshake in a cycle that the specification calls in reset.
+   * - 5
+     - A retired count of 5 is Gray 111. A core-only reset clears it in one step, and the APB synchronizer can
+       capture a value that never existed, so status reads a false count and an interrupt can pulse.
+     - medium
+     - Core-side Gray counts are cleared only in a reset of both domains, step at most once in 32 core
+       cycles, and the APB side loads its last-seen registers from the synchronizers during its own reset.
+     - Bench run ``test=reset_counts``: a core-only reset at each apb_clk phase after 5 and after 7
+       retirements, reading STATUS, RETIRED and ``apb_irq`` every cycle.
+   * - 6
+     - Fusing p^H Ap into the matrix pass and r^H r into the update needs about ten more multipliers (about
+       12,000 cells), because those passes already use every lane product.
+     - medium
+     - pAp and rs_new are separate four-cycle lane passes, and the cycle table is restated at about 125 to
+       140 cycles an iteration.
+     - ``FIGURE cycles_per_problem`` from ``test=workload`` (limit 600), and cells by unit from the first
+       synthesis.
+   * - 7
+     - An 18 x 18 product takes about 1.4 ns at SS in LVT, so two-stage multiplies would need SLVT on about 39%
+       of cells, against the 28% limit.
+     - medium
+     - The lanes' complex multiply and the α multiply take three stages. The lane repeater register is
+       dropped, since the centre is under 110 um from every lane, so the α path stays at 14 cycles.
+     - ``mmse_lane`` synthesized alone at SS in LVT, with its WNS, and the SLVT share after repair.
+   * - 8
+     - The flop count is about 6,700, not 4,500, and cell area after scan swap about 6,700 um², so the core at
+       56% is about 137 x 105 um rather than 126 x 97.
+     - medium
+     - Flops and area are budgeted again, and the outline is set from the scan-swapped netlist of the first
+       synthesis.
+     - Area and flop count of the first synthesis, and the utilization check in CI.
+   * - 9
+     - In shift both clocks run at 5 ns, and an APB budget of 5 ns each way leaves nothing inside the block.
+     - medium
+     - In shift every port is held to 40% of the 5 ns period each way. The 5 ns APB budget applies in func.
+     - ``signoff run --early`` in both modes.
+   * - 10
+     - Once the residual is at the rounding floor, Ap rounds to zero, pAp = 0 while rs is not, and α = rs / 0
+       would saturate and throw a converged x far off. A model with the same rule would agree bit for bit.
+     - high
+     - When pAp <= 0 or rs = 0, α and β are 0 for the rest of the problem, with the schedule unchanged
+       (specification, Conjugate gradient). The model has the same rule.
+     - Case set ``edge`` of the model's vectors (a problem that reaches pAp = 0 in its second iteration, and
+       b = 0), in bench run ``test=counts``.
+   * - 11
+     - A request toggle kept through a one-sided reset fires a request nobody made once the other side's
+       last-value register is cleared.
+     - medium
+     - The slot has no request toggles. The only counter-like crossings are the Gray counts, whose APB-side
+       last-seen registers load from the running synchronizers during an APB reset, and whose core side is
+       cleared only in a reset of both domains (specification, Clock-domain crossings).
+     - Bench runs ``test=reset_counts`` and ``test=reset_length`` (odd and even counts, each reset alone).
+   * - 12
+     - A core reset in mid-frame leaves the Gram builder sending the rest of the frame. If the ingest counts 68
+       beats, every later problem is shifted and wrong until the next reset.
+     - high
+     - ``gram_tlast`` always ends a frame, beats after 67 are dropped until ``gram_tlast``, and each short or
+       long frame returns one all-zero solution with the framing bit set (specification, Framing).
+     - Bench runs ``test=frames`` and ``test=reset_alone`` (a core reset in mid-frame, then recovery).
