@@ -1,0 +1,191 @@
+module mmse_recip #(
+  parameter TAG_WIDTH = 1
+) (
+  input                  clk,
+  input                  reset,
+  input                  stall,
+  input                  scan_en,
+  input                  valid_in,
+  input  [17:0]          m,
+  input  [TAG_WIDTH-1:0] tag_in,
+  output                 valid_out,
+  output [17:0]          q,
+  output [TAG_WIDTH-1:0] tag_out
+);
+
+  // seed table, entry k at bits 9k+8:9k
+  wire [575:0] seed_table;
+
+  genvar index;
+  generate
+    for (index = 0; index < 64; index = index + 1) begin : seed_entry
+      localparam integer SEED = (131072 + 129 + 2 * index) / (258 + 4 * index);
+
+      assign seed_table[9 * index +: 9] = SEED[8:0];
+    end
+  endgenerate
+
+  // valid bits
+  wire control_clk;
+
+  mmse_clock_gate control_gate (
+    .clk(clk),
+    .enable(~stall | reset),
+    .test_enable(scan_en),
+    .gated_clk(control_clk)
+  );
+
+  reg table_valid;
+  reg newton1_valid;
+  reg newton2_valid;
+  reg newton3_valid;
+  reg newton4_valid;
+  reg newton5_valid;
+
+  always @(posedge control_clk) begin
+    if (reset) begin
+      table_valid <= 1'b0;
+      newton1_valid <= 1'b0;
+      newton2_valid <= 1'b0;
+      newton3_valid <= 1'b0;
+      newton4_valid <= 1'b0;
+      newton5_valid <= 1'b0;
+    end else begin
+      table_valid <= valid_in;
+      newton1_valid <= table_valid;
+      newton2_valid <= newton1_valid;
+      newton3_valid <= newton2_valid;
+      newton4_valid <= newton3_valid;
+      newton5_valid <= newton4_valid;
+    end
+  end
+
+  // table lookup on the six bits below the leading one
+  wire table_clk;
+
+  mmse_clock_gate table_gate (
+    .clk(clk),
+    .enable(valid_in & ~stall),
+    .test_enable(scan_en),
+    .gated_clk(table_clk)
+  );
+
+  reg [8:0]           table_seed;
+  reg [17:0]          table_mantissa;
+  reg [TAG_WIDTH-1:0] table_tag;
+
+  always @(posedge table_clk) begin
+    table_seed <= seed_table[9 * m[16:11] +: 9];
+    table_mantissa <= m;
+    table_tag <= tag_in;
+  end
+
+  // t = m * s, split on the seed
+  wire newton1_clk;
+
+  mmse_clock_gate newton1_gate (
+    .clk(clk),
+    .enable(table_valid & ~stall),
+    .test_enable(scan_en),
+    .gated_clk(newton1_clk)
+  );
+
+  reg [22:0]          newton1_low;
+  reg [21:0]          newton1_high;
+  reg [8:0]           newton1_seed;
+  reg [TAG_WIDTH-1:0] newton1_tag;
+
+  always @(posedge newton1_clk) begin
+    newton1_low <= table_mantissa * table_seed[4:0];
+    newton1_high <= table_mantissa * table_seed[8:5];
+    newton1_seed <= table_seed;
+    newton1_tag <= table_tag;
+  end
+
+  wire newton2_clk;
+
+  mmse_clock_gate newton2_gate (
+    .clk(clk),
+    .enable(newton1_valid & ~stall),
+    .test_enable(scan_en),
+    .gated_clk(newton2_clk)
+  );
+
+  reg [26:0]          newton2_product;
+  reg [8:0]           newton2_seed;
+  reg [TAG_WIDTH-1:0] newton2_tag;
+
+  always @(posedge newton2_clk) begin
+    newton2_product <= {4'b0, newton1_low} + {newton1_high, 5'b0};
+    newton2_seed <= newton1_seed;
+    newton2_tag <= newton1_tag;
+  end
+
+  // c = 2^27 - t, which is exactly 2^27 only for m = 0
+  wire newton3_clk;
+
+  mmse_clock_gate newton3_gate (
+    .clk(clk),
+    .enable(newton2_valid & ~stall),
+    .test_enable(scan_en),
+    .gated_clk(newton3_clk)
+  );
+
+  reg [27:0]          newton3_correction;
+  reg [8:0]           newton3_seed;
+  reg [TAG_WIDTH-1:0] newton3_tag;
+
+  always @(posedge newton3_clk) begin
+    newton3_correction <= 28'h8000000 - {1'b0, newton2_product};
+    newton3_seed <= newton2_seed;
+    newton3_tag <= newton2_tag;
+  end
+
+  // y = s * c + 2^17, split on the seed
+  wire newton4_clk;
+
+  mmse_clock_gate newton4_gate (
+    .clk(clk),
+    .enable(newton3_valid & ~stall),
+    .test_enable(scan_en),
+    .gated_clk(newton4_clk)
+  );
+
+  wire [32:0] newton4_low_full = newton3_correction * newton3_seed[4:0] + 33'h20000;
+
+  reg [27:0]          newton4_low;
+  reg [30:0]          newton4_high;
+  reg [TAG_WIDTH-1:0] newton4_tag;
+
+  // the low five bits of the low product take no part in any carry, so they are dropped
+  always @(posedge newton4_clk) begin
+    newton4_low <= newton4_low_full[32:5];
+    newton4_high <= newton3_correction * newton3_seed[8:5];
+    newton4_tag <= newton3_tag;
+  end
+
+  // q = y >> 18
+  wire newton5_clk;
+
+  mmse_clock_gate newton5_gate (
+    .clk(clk),
+    .enable(newton4_valid & ~stall),
+    .test_enable(scan_en),
+    .gated_clk(newton5_clk)
+  );
+
+  wire [30:0] newton5_sum = {3'b0, newton4_low} + newton4_high;
+
+  reg [17:0]          newton5_quotient;
+  reg [TAG_WIDTH-1:0] newton5_tag;
+
+  always @(posedge newton5_clk) begin
+    newton5_quotient <= newton5_sum[30:13];
+    newton5_tag <= newton4_tag;
+  end
+
+  assign valid_out = newton5_valid;
+  assign q = newton5_quotient;
+  assign tag_out = newton5_tag;
+
+endmodule
