@@ -24,6 +24,15 @@ make -f "$FLOW_HOME/Makefile" --no-print-directory \
   VERILOG_TOP_PARAMS="LANES $lanes" \
   DONT_USE_CELLS="$dont_use" \
   synth
+make -f "$FLOW_HOME/Makefile" --no-print-directory \
+  DESIGN_CONFIG="$root/flow/config.mk" \
+  WORK_HOME="$out/work" \
+  FLOW_VARIANT="$variant" \
+  VERILOG_TOP_PARAMS="LANES $lanes" \
+  DONT_USE_CELLS="$dont_use" \
+  RUN_SCRIPT="$root/flow/synth_report.tcl" \
+  RUN_LOG_NAME_STEM=1_synth_report \
+  run > "$out/synth_report.txt"
 
 results=$out/work/results/asap7/mmse_slot/$variant
 cp "$results/1_2_yosys.v" "$out/1_synth.v"
