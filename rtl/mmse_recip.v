@@ -80,7 +80,34 @@ module mmse_recip #(
     table_tag <= tag_in;
   end
 
-  // t = m * s, split on the seed
+  // rows of the two products, reduced in carry-save form
+  function [71:0] carry_save;
+    input [35:0] first;
+    input [35:0] second;
+    input [35:0] third;
+    begin
+      carry_save[35:0] = first ^ second ^ third;
+      carry_save[71:36] = {(first[34:0] & second[34:0]) | (first[34:0] & third[34:0]) | (second[34:0] & third[34:0]), 1'b0};
+    end
+  endfunction
+
+  // t = m * s, nine rows reduced to two
+  wire [35:0] seed_row [0:8];
+
+  generate
+    for (index = 0; index < 9; index = index + 1) begin : seed_rows
+      assign seed_row[index] = {18'b0, table_mantissa & {18{table_seed[index]}}} << index;
+    end
+  endgenerate
+
+  wire [71:0] seed_level1_0 = carry_save(seed_row[0], seed_row[1], seed_row[2]);
+  wire [71:0] seed_level1_1 = carry_save(seed_row[3], seed_row[4], seed_row[5]);
+  wire [71:0] seed_level1_2 = carry_save(seed_row[6], seed_row[7], seed_row[8]);
+  wire [71:0] seed_level2_0 = carry_save(seed_level1_0[35:0], seed_level1_0[71:36], seed_level1_1[35:0]);
+  wire [71:0] seed_level2_1 = carry_save(seed_level1_1[71:36], seed_level1_2[35:0], seed_level1_2[71:36]);
+  wire [71:0] seed_level3_0 = carry_save(seed_level2_0[35:0], seed_level2_0[71:36], seed_level2_1[35:0]);
+  wire [71:0] seed_level4_0 = carry_save(seed_level3_0[35:0], seed_level3_0[71:36], seed_level2_1[71:36]);
+
   wire newton1_clk;
 
   mmse_clock_gate newton1_gate (
@@ -90,14 +117,14 @@ module mmse_recip #(
     .gated_clk(newton1_clk)
   );
 
-  reg [22:0]          newton1_low;
-  reg [21:0]          newton1_high;
+  reg [26:0]          newton1_sum;
+  reg [26:0]          newton1_carry;
   reg [8:0]           newton1_seed;
   reg [TAG_WIDTH-1:0] newton1_tag;
 
   always @(posedge newton1_clk) begin
-    newton1_low <= table_mantissa * table_seed[4:0];
-    newton1_high <= table_mantissa * table_seed[8:5];
+    newton1_sum <= seed_level4_0[26:0];
+    newton1_carry <= seed_level4_0[62:36];
     newton1_seed <= table_seed;
     newton1_tag <= table_tag;
   end
@@ -116,7 +143,7 @@ module mmse_recip #(
   reg [TAG_WIDTH-1:0] newton2_tag;
 
   always @(posedge newton2_clk) begin
-    newton2_product <= {4'b0, newton1_low} + {newton1_high, 5'b0};
+    newton2_product <= newton1_sum + newton1_carry;
     newton2_seed <= newton1_seed;
     newton2_tag <= newton1_tag;
   end
@@ -141,7 +168,23 @@ module mmse_recip #(
     newton3_tag <= newton2_tag;
   end
 
-  // y = s * c + 2^17, split on the seed
+  // y = s * c, nine rows reduced to two
+  wire [35:0] correction_row [0:8];
+
+  generate
+    for (index = 0; index < 9; index = index + 1) begin : correction_rows
+      assign correction_row[index] = {8'b0, newton3_correction & {28{newton3_seed[index]}}} << index;
+    end
+  endgenerate
+
+  wire [71:0] correction_level1_0 = carry_save(correction_row[0], correction_row[1], correction_row[2]);
+  wire [71:0] correction_level1_1 = carry_save(correction_row[3], correction_row[4], correction_row[5]);
+  wire [71:0] correction_level1_2 = carry_save(correction_row[6], correction_row[7], correction_row[8]);
+  wire [71:0] correction_level2_0 = carry_save(correction_level1_0[35:0], correction_level1_0[71:36], correction_level1_1[35:0]);
+  wire [71:0] correction_level2_1 = carry_save(correction_level1_1[71:36], correction_level1_2[35:0], correction_level1_2[71:36]);
+  wire [71:0] correction_level3_0 = carry_save(correction_level2_0[35:0], correction_level2_0[71:36], correction_level2_1[35:0]);
+  wire [71:0] correction_level4_0 = carry_save(correction_level3_0[35:0], correction_level3_0[71:36], correction_level2_1[71:36]);
+
   wire newton4_clk;
 
   mmse_clock_gate newton4_gate (
@@ -151,20 +194,17 @@ module mmse_recip #(
     .gated_clk(newton4_clk)
   );
 
-  wire [32:0] newton4_low_full = newton3_correction * newton3_seed[4:0] + 33'h20000;
-
-  reg [27:0]          newton4_low;
-  reg [30:0]          newton4_high;
+  reg [35:0]          newton4_sum;
+  reg [35:0]          newton4_carry;
   reg [TAG_WIDTH-1:0] newton4_tag;
 
-  // the low five bits of the low product take no part in any carry, so they are dropped
   always @(posedge newton4_clk) begin
-    newton4_low <= newton4_low_full[32:5];
-    newton4_high <= newton3_correction * newton3_seed[8:5];
+    newton4_sum <= correction_level4_0[35:0];
+    newton4_carry <= correction_level4_0[71:36];
     newton4_tag <= newton3_tag;
   end
 
-  // q = y >> 18
+  // q = (y + 2^17) >> 18
   wire newton5_clk;
 
   mmse_clock_gate newton5_gate (
@@ -174,13 +214,13 @@ module mmse_recip #(
     .gated_clk(newton5_clk)
   );
 
-  wire [30:0] newton5_sum = {3'b0, newton4_low} + newton4_high;
+  wire [35:0] newton5_sum = newton4_sum + newton4_carry + 36'h20000;
 
   reg [17:0]          newton5_quotient;
   reg [TAG_WIDTH-1:0] newton5_tag;
 
   always @(posedge newton5_clk) begin
-    newton5_quotient <= newton5_sum[30:13];
+    newton5_quotient <= newton5_sum[35:18];
     newton5_tag <= newton4_tag;
   end
 

@@ -128,12 +128,14 @@ module mmse_scalar (
 
   reg  [2:0]  normalize2_op;
   reg         normalize2_nonpositive;
+  reg         normalize2_zero;
   reg         rs_zero;
   wire        alpha_entry;
   wire        beta_entry;
   reg         format_clamp;
 
   wire pap_at_normalize2 = normalize2_valid & (normalize2_op == OP_PAP);
+  wire rs_at_normalize2 = normalize2_valid & (normalize2_op == OP_RS | normalize2_op == OP_RSNEW);
   wire pap_halt = halt_register | normalize2_nonpositive | rs_zero;
 
   always @(posedge control_clk) begin
@@ -147,6 +149,7 @@ module mmse_scalar (
       step_valid_register <= 1'b0;
       halt_register <= 1'b0;
       saturated_register <= 1'b0;
+      rs_zero <= 1'b0;
     end else begin
       normalize1_valid <= op_accepted;
       normalize2_valid <= normalize1_valid;
@@ -160,6 +163,9 @@ module mmse_scalar (
         halt_register <= 1'b0;
       else if (pap_at_normalize2)
         halt_register <= pap_halt;
+
+      if (rs_at_normalize2)
+        rs_zero <= normalize2_zero;
 
       if (start)
         saturated_register <= 1'b0;
@@ -207,7 +213,6 @@ module mmse_scalar (
 
   reg [17:0] normalize2_mantissa;
   reg [5:0]  normalize2_leading;
-  reg        normalize2_zero;
 
   // a carry out of the rounding gives m = 2^18, which becomes 2^17 with one leading zero less
   always @(posedge normalize2_clk) begin
@@ -219,7 +224,6 @@ module mmse_scalar (
   end
 
   // rs held for the next quotients
-  wire rs_at_normalize2 = normalize2_valid & (normalize2_op == OP_RS | normalize2_op == OP_RSNEW);
   wire rs_clk;
 
   mmse_clock_gate rs_gate (
@@ -235,7 +239,6 @@ module mmse_scalar (
   always @(posedge rs_clk) begin
     rs_mantissa <= normalize2_mantissa;
     rs_leading <= normalize2_leading;
-    rs_zero <= normalize2_zero;
   end
 
   // shift of the quotient, 21 + en - ed, negative when the quotient overflows
@@ -301,6 +304,43 @@ module mmse_scalar (
   wire        operand_overflow = alpha_entry ? recip_tag[TAG_OVERFLOW] : beta_shift[7] & ~normalize2_zero;
   wire        operand_zero = alpha_entry ? recip_tag[TAG_ZERO] : halt_register;
 
+  // product rows, reduced from 18 to 4 in carry-save form
+  function [71:0] carry_save;
+    input [35:0] first;
+    input [35:0] second;
+    input [35:0] third;
+    begin
+      carry_save[35:0] = first ^ second ^ third;
+      carry_save[71:36] = {(first[34:0] & second[34:0]) | (first[34:0] & third[34:0]) | (second[34:0] & third[34:0]), 1'b0};
+    end
+  endfunction
+
+  wire [35:0] product_row [0:17];
+
+  generate
+    for (index = 0; index < 18; index = index + 1) begin : product_rows
+      assign product_row[index] = {18'b0, operand_mantissa & {18{operand_recip[index]}}} << index;
+    end
+  endgenerate
+
+  wire [71:0] level1_0 = carry_save(product_row[0], product_row[1], product_row[2]);
+  wire [71:0] level1_1 = carry_save(product_row[3], product_row[4], product_row[5]);
+  wire [71:0] level1_2 = carry_save(product_row[6], product_row[7], product_row[8]);
+  wire [71:0] level1_3 = carry_save(product_row[9], product_row[10], product_row[11]);
+  wire [71:0] level1_4 = carry_save(product_row[12], product_row[13], product_row[14]);
+  wire [71:0] level1_5 = carry_save(product_row[15], product_row[16], product_row[17]);
+
+  wire [71:0] level2_0 = carry_save(level1_0[35:0], level1_0[71:36], level1_1[35:0]);
+  wire [71:0] level2_1 = carry_save(level1_1[71:36], level1_2[35:0], level1_2[71:36]);
+  wire [71:0] level2_2 = carry_save(level1_3[35:0], level1_3[71:36], level1_4[35:0]);
+  wire [71:0] level2_3 = carry_save(level1_4[71:36], level1_5[35:0], level1_5[71:36]);
+
+  wire [71:0] level3_0 = carry_save(level2_0[35:0], level2_0[71:36], level2_1[35:0]);
+  wire [71:0] level3_1 = carry_save(level2_1[71:36], level2_2[35:0], level2_2[71:36]);
+
+  wire [71:0] level4_0 = carry_save(level3_0[35:0], level3_0[71:36], level3_1[35:0]);
+  wire [71:0] level4_1 = carry_save(level3_1[71:36], level2_3[35:0], level2_3[71:36]);
+
   wire multiply1_clk;
 
   mmse_clock_gate multiply1_gate (
@@ -310,22 +350,25 @@ module mmse_scalar (
     .gated_clk(multiply1_clk)
   );
 
-  reg [23:0] multiply1_product0;
-  reg [23:0] multiply1_product1;
-  reg [23:0] multiply1_product2;
+  reg [35:0] multiply1_row0;
+  reg [35:0] multiply1_row1;
+  reg [35:0] multiply1_row2;
+  reg [35:0] multiply1_row3;
   reg [5:0]  multiply1_shift;
   reg        multiply1_overflow;
   reg        multiply1_zero;
 
   always @(posedge multiply1_clk) begin
-    multiply1_product0 <= operand_mantissa * operand_recip[5:0];
-    multiply1_product1 <= operand_mantissa * operand_recip[11:6];
-    multiply1_product2 <= operand_mantissa * operand_recip[17:12];
+    multiply1_row0 <= level4_0[35:0];
+    multiply1_row1 <= level4_0[71:36];
+    multiply1_row2 <= level4_1[35:0];
+    multiply1_row3 <= level4_1[71:36];
     multiply1_shift <= operand_shift;
     multiply1_overflow <= operand_overflow;
     multiply1_zero <= operand_zero;
   end
 
+  // product P
   wire multiply2_clk;
 
   mmse_clock_gate multiply2_gate (
@@ -335,20 +378,19 @@ module mmse_scalar (
     .gated_clk(multiply2_clk)
   );
 
-  reg [29:0] multiply2_low;
-  reg [23:0] multiply2_high;
+  reg [35:0] multiply2_product;
   reg [5:0]  multiply2_shift;
   reg        multiply2_overflow;
   reg        multiply2_zero;
 
   always @(posedge multiply2_clk) begin
-    multiply2_low <= {6'b0, multiply1_product0} + {multiply1_product1, 6'b0};
-    multiply2_high <= multiply1_product2;
+    multiply2_product <= multiply1_row0 + multiply1_row1 + multiply1_row2 + multiply1_row3;
     multiply2_shift <= multiply1_shift;
     multiply2_overflow <= multiply1_overflow;
     multiply2_zero <= multiply1_zero;
   end
 
+  // P >> (sh - 1), keeping the 18 bits below the clamp and whether any bit above them is set
   wire multiply3_clk;
 
   mmse_clock_gate multiply3_gate (
@@ -358,19 +400,21 @@ module mmse_scalar (
     .gated_clk(multiply3_clk)
   );
 
-  reg [35:0] multiply3_product;
-  reg [5:0]  multiply3_shift;
+  wire [35:0] product_shifted = multiply2_product >> multiply2_shift;
+
+  reg [17:0] multiply3_window;
+  reg        multiply3_high;
   reg        multiply3_overflow;
   reg        multiply3_zero;
 
   always @(posedge multiply3_clk) begin
-    multiply3_product <= {6'b0, multiply2_low} + {multiply2_high, 12'b0};
-    multiply3_shift <= multiply2_shift;
+    multiply3_window <= product_shifted[17:0];
+    multiply3_high <= |product_shifted[35:18];
     multiply3_overflow <= multiply2_overflow;
     multiply3_zero <= multiply2_zero;
   end
 
-  // format, c = (P + 2^(sh-1)) >> sh taken as ((P >> (sh-1)) + 1) >> 1, clamped to 2^17 - 1
+  // format, c = ((P >> (sh - 1)) + 1) >> 1, clamped to 2^17 - 1
   wire format_clk;
 
   mmse_clock_gate format_gate (
@@ -380,11 +424,8 @@ module mmse_scalar (
     .gated_clk(format_clk)
   );
 
-  wire [35:0] format_shifted = multiply3_product >> multiply3_shift;
-  wire        format_high = |format_shifted[35:18];
-  wire        format_ones = &format_shifted[17:0];
-  wire [16:0] format_rounded = format_shifted[17:1] + {16'b0, format_shifted[0]};
-  wire        format_saturates = ~multiply3_zero & (multiply3_overflow | format_high | format_ones);
+  wire [16:0] format_rounded = multiply3_window[17:1] + {16'b0, multiply3_window[0]};
+  wire        format_saturates = ~multiply3_zero & (multiply3_overflow | multiply3_high | &multiply3_window);
 
   reg [16:0] format_value;
 
