@@ -99,7 +99,9 @@ Normalization
 For v = 0, ``norm`` gives m = 0 and n = 0. After the rounding carry n can be 0
 (v = 2^39 - 1 gives m = 2^17 and n = 0).
 
-Then v is close to m · 2^(22 - n).
+Then v is close to m · 2^(22 - n). A value that is not positive (pAp < 0, or a
+diagonal a < 0) is never normalized for use: the rules below set halt or skip the
+row instead, and the hardware's mantissa for it is left undefined.
 
 Reciprocal of a mantissa
 ^^^^^^^^^^^^^^^^^^^^^^^^
