@@ -107,39 +107,43 @@ module mmse_bank_ctrl (
   wire [7:0] port_addr = read_now ? read_addr : write_addr2;
 
   // read buffer control
-  // the buffer always holds one or two entries: the head is what the solver
-  // sees, and a second entry is only used across a stall
+  // the buffer always holds one or two entries, the head being what the
+  // solver sees. The second entry fills only in a stalled cycle and empties
+  // in the first unstalled one, which never pushes.
   reg previous_unstalled;
   reg previous_read;
   reg head_valid;
   reg second_full;
   reg second_valid;
 
+  // a read only happens in an unstalled cycle, so previous_read implies push
   wire pop = ~stall;
   wire push = previous_unstalled;
   wire head_from_second = pop & second_full;
-  wire head_from_sram = pop & ~second_full & push;
-  wire second_load = push & (second_full | ~pop);
+  wire head_from_sram = pop & ~second_full;
+  wire second_load = push & ~pop;
   wire head_load = head_from_second ? second_valid : head_from_sram & previous_read;
 
   always @(posedge clk) begin
+    previous_unstalled <= ~stall;
+  end
+
+  always @(posedge clk) begin
     if (reset) begin
-      previous_unstalled <= 1'b1;
       previous_read <= 1'b0;
       head_valid <= 1'b0;
       second_full <= 1'b0;
       second_valid <= 1'b0;
     end else begin
-      previous_unstalled <= ~stall;
       previous_read <= read_now;
       if (head_from_second)
         head_valid <= second_valid;
       else if (pop)
-        head_valid <= push & previous_read;
+        head_valid <= previous_read;
       if (second_load)
         second_valid <= previous_read;
       if (pop)
-        second_full <= second_full & push;
+        second_full <= 1'b0;
       else
         second_full <= second_full | push;
     end

@@ -24,16 +24,8 @@ module mmse_stream_in (
 
   localparam LAST_BEAT = 7'd67;
 
-  // enable from the register block
-  wire enable;
-
-  mmse_sync #(
-    .WIDTH(1)
-  ) u_enable_sync (
-    .clk(clk),
-    .d(ctrl_enable),
-    .q(enable)
-  );
+  // ctrl_enable arrives already synchronized to clk
+  wire enable = ctrl_enable;
 
   // port side: slot allocation at the first beat of a frame
   reg       ready;

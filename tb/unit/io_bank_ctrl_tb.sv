@@ -179,11 +179,11 @@ module io_bank_ctrl_tb;
       taken = 1'b0;
       queue_head = queue_tail;
       repeat (cycles) @(negedge clk);
-      stall = 1'b0;
+      stall = $urandom % 2;
       bank_read = 1'b0;
       reset = 1'b0;
       request_valid[0] = 1'b0;
-      unstalled = 1;
+      unstalled = stall ? 0 : 1;
     end
   endtask
 
@@ -280,6 +280,18 @@ module io_bank_ctrl_tb;
     fill_all();
     for (round = 0; round < 4; round = round + 1)
       run_round(300);
+
+    // stalls and reads from the first cycle after a reset
+    for (round = 0; round < 20; round = round + 1) begin
+      start_reset(2);
+      phase_reads = 1;
+      phase_stalls = 1;
+      stall_percent = 50;
+      repeat (12)
+        step();
+    end
+    stall_percent = 20;
+    drain();
     read_everything();
 
     $display("checked %0d reads and %0d writes, %0d stalled cycles", reads_checked, writes_taken, stalled_cycles);
