@@ -26,7 +26,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # recovers, so adders go through ABC with the rest of the logic.
 export ADDER_MAP_FILE =
 export SYNTH_SCRIPT = $(PROJECT_DIR)/flow/synth.tcl
-export SYNTH_ARGS = -noabc
+export SYNTH_ARGS = -noabc -booth
 export SYNTH_HIERARCHICAL ?= 1
 export SYNTH_MINIMUM_KEEP_SIZE ?= 1000
 export CLOCK_GATE_CELL = ICGx1_ASAP7_75t_L
