@@ -296,3 +296,58 @@ Rules for the Gray counts:
   last count seen.
 
 There are no request toggles.
+
+Clocking, clock gating and scan
+-------------------------------
+
+core_clk drives everything but the APB block, which runs on apb_clk. The
+core_clk tree starts at the north-centre pin, with its buffers on M5 and above.
+The banks' clock pins hang on the register tree, not on a tree of their own, so
+that they see the same insertion delay as the flops around them.
+
+Every pipeline register of the solver (lanes, reduction tree, vector register
+file, scalar unit and sequencer) sits behind an ``mmse_clock_gate`` whose enable
+includes the inverted global stall. Other enabled registers, such as the ingest
+buffer, the output FIFO and the APB registers, get their gates from synthesis. At
+least 85% of the flops sit behind a clock gate. Clock gates are placed as leaves
+beside their flops, so that the enable path sees almost the same insertion delay
+as the flops that it gates.
+
+Scan uses the kit's scan flops, swapped in after floorplanning and stitched by
+location after global placement. There are eight chains, ``scan_in[k]`` to
+``scan_out[k]``: chains 0 to 6 on core_clk and chain 7 on apb_clk. A chain never
+mixes clocks and never ends on a synchronizer's first stage. The kit's scan flop
+has an inverted output only, so a chain may invert. In mode ``shift``
+(``scan_en`` = 1, both clocks at 200 MHz) ``scan_en`` also holds every clock gate
+open through its test enable.
+
+Global stall
+------------
+
+The sequencer computes the stall from the output FIFO and the slot ring, and
+registers it once. That register, or a clone of it fed by the same inputs, drives
+the enable of every pipeline clock gate of the solver in the same cycle, with no
+further register. Its path (flop, buffer tree, gate enable) is timed like any
+other, with no exception.
+
+A solution retires only into an empty output FIFO, and its copy takes four
+cycles. A retirement that finds the FIFO occupied stalls the solver until the
+FIFO is empty. With no problem to solve the solver stalls too, but only once the
+last copy is complete, so the last solution before an idle input always leaves.
+``sol_tready`` reads only the FIFO and its skid, so a receiver that waits for
+``sol_tvalid`` before it raises ``sol_tready`` cannot deadlock the slot.
+
+The SRAM output is not held: after a cycle with the bank disabled it is unknown,
+and a write changes it. A stall can therefore meet up to two solver reads in
+flight. Each bank has a two-entry read buffer outside the stall gate that takes
+both words and delivers them first on release, and the sequencer issues no read
+while stalled.
+
+Bank port
+---------
+
+Each bank has one port. The solver's read comes first, and ingest writes take the
+cycles that it leaves. The choice is made at each bank's own port, and every
+bank's write path has the same number of registers, so a write delayed on its way
+to a far bank can never meet a read. The solver reads b and A only from a slot
+that is completely loaded, so a slot is never read and written in the same cycle.
