@@ -109,6 +109,8 @@ module mmse_stream_in (
 
   wire [1:0] skid_count_next = skid_count + {1'b0, accept} - {1'b0, move};
 
+  // ready leaves reset at ENABLE, so that a beat can be taken in the first
+  // cycle after reset
   always @(posedge clk) begin
     if (reset) begin
       ready <= enable;

@@ -1,18 +1,18 @@
 #!/bin/bash
-# Builds and runs the unit benches of the stream, bank, APB and wrapper RTL.
-# Usage: scripts/unit_io.sh [bench ...]   (default: every tb/unit/io_*_tb.sv)
-# RTL_DIR may point at another copy of the RTL, for example to see a check fail.
+# usage: scripts/unit_io.sh [bench ...]
+# RTL_DIR selects another copy of the RTL, SIMULATOR=icarus runs four-state
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 rtl=${RTL_DIR:-$root/rtl}
-build=$root/build/unit_io
+simulator=${SIMULATOR:-verilator}
+build=$root/build/unit_io/$simulator
 mkdir -p "$build"
 
 wrappers="$rtl/mmse_clock_gate.v $rtl/mmse_sync.v $rtl/mmse_reset_sync.v $rtl/mmse_sram_bank.v"
 models="$root/tb/unit/ICGx2_ASAP7_75t_L.v $root/tb/unit/fakeram7_256x32.v"
 
-# bench name, extra RTL, plusargs; a run whose name ends in _bad must fail
+# name, extra RTL and plusargs of each run; a run named *_bad must fail
 runs=(
   "io_wrappers||"
   "io_wrappers_bad||+collide=1"
@@ -51,28 +51,41 @@ for run in "${runs[@]}"; do
     for file in $extra; do
       sources="$sources $rtl/$file"
     done
-    rm -rf "$build/$bench.obj"
-    if ! verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --assert \
-        --top-module ${bench}_tb -Mdir "$build/$bench.obj" -o sim \
-        $wrappers $sources $models "$root/tb/unit/${bench}_tb.sv" > "$build/$bench.build.log" 2>&1; then
-      built[$bench]=broken
+    if [ "$simulator" = icarus ]; then
+      iverilog -g2012 -s ${bench}_tb -o "$build/$bench.vvp" \
+        $wrappers $sources $models "$root/tb/unit/${bench}_tb.sv" > "$build/$bench.build.log" 2>&1
     else
+      rm -rf "$build/$bench.obj"
+      verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --assert \
+        --top-module ${bench}_tb -Mdir "$build/$bench.obj" -o sim \
+        $wrappers $sources $models "$root/tb/unit/${bench}_tb.sv" > "$build/$bench.build.log" 2>&1
+    fi
+    if [ $? -eq 0 ]; then
       built[$bench]=ok
+    else
+      built[$bench]=broken
     fi
   fi
   if [ "${built[$bench]}" = broken ]; then
     result="build failed, see $build/$bench.build.log"
     ok=0
   else
-    timeout 120 "$build/$bench.obj/sim" $plusargs > "$log" 2>&1
+    if [ "$simulator" = icarus ]; then
+      timeout 600 vvp -n "$build/$bench.vvp" $plusargs > "$log" 2>&1
+    else
+      timeout 120 "$build/$bench.obj/sim" $plusargs > "$log" 2>&1
+    fi
     status=$?
     last=$(grep -a "BENCH" "$log" | tail -1)
-    if [ $status -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -aq "BENCH FAIL\|Assertion failed\|%Error" "$log"; then
+    if [ $status -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -aq "BENCH FAIL\|Assertion failed\|%Error\|^ERROR: " "$log"; then
       ok=1
     else
       ok=0
     fi
     result="status $status, ${last:-no verdict}"
+    if grep -aq "Assertion failed\|^ERROR: " "$log"; then
+      result="$result, assertion failed"
+    fi
   fi
   if [[ $name == *_bad ]] && [ "${built[$bench]}" = ok ]; then
     ok=$((1 - ok))

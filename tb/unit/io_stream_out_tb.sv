@@ -86,7 +86,7 @@ module io_stream_out_tb;
       else if (choice == 1)
         element = 18'h20000 + ($urandom % 4);
       else if (choice < 30)
-        element = {$urandom % 1024, 2'b10};
+        element = {10'($urandom % 1024), 2'b10};
       else
         element = $urandom;
     end
