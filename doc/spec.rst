@@ -307,8 +307,9 @@ that they see the same insertion delay as the flops around them.
 
 Every pipeline register of the solver (lanes, reduction tree, vector register
 file, scalar unit and sequencer) sits behind an ``mmse_clock_gate`` whose enable
-includes the inverted global stall. Other enabled registers, such as the ingest
-buffer, the output FIFO and the APB registers, get their gates from synthesis. At
+includes the inverted global stall. The ingest buffer, the output FIFO, the read
+buffers and the APB registers have gates of their own, enabled by their writes
+but not by the stall, and synthesis gates the few enabled registers left. At
 least 85% of the flops sit behind a clock gate. Clock gates are placed as leaves
 beside their flops, so that the enable path sees almost the same insertion delay
 as the flops that it gates.
