@@ -31,7 +31,20 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=counts",
+      "+test=frames",
+      "+test=starvation",
+      "+test=backpressure +seed=1",
+      "+test=backpressure +seed=2",
+      "+test=apb",
+      "+test=reset_alone +seed=3",
+      "+test=reset_alone +seed=4",
+      "+test=reset_length +seed=5",
+      "+test=reset_length +seed=6",
+      "+test=reset_counts"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/mmse_model.py",
