@@ -30,3 +30,4 @@ export SYNTH_ARGS = -noabc -booth
 export SYNTH_HIERARCHICAL ?= 1
 export SYNTH_MINIMUM_KEEP_SIZE ?= 1000
 export CLOCK_GATE_CELL = ICGx1_ASAP7_75t_L
+export ABC_TARGET_PS = 600

@@ -48,13 +48,19 @@ clockgate -pos $::env(CLOCK_GATE_CELL) ENA:CLK:GCLK -tie_lo SE
 splitnets
 yosys rename -wire t:*DFF*
 
-# cell mapping
+# register mapping
 techmap -map $::env(LATCH_MAP_FILE)
 dfflibmap -liberty $dff_lib {*}$lib_dont_use_args
 opt
 setundef -zero
-abc -script $abc_script {*}$map_lib_args {*}$lib_dont_use_args \
-  -constr $::env(OBJECTS_DIR)/abc.constr -D [string trim [read [open $::env(SDC_FILE_CLOCK_PERIOD)]]]
+
+# logic mapping
+# ABC maps for delay against a target well inside the period, because its
+# estimate leaves out the flops, the wires and the derates. The stock speed
+# script maps adders into long carry chains that miss the period.
+set target $::env(ABC_TARGET_PS)
+abc -script "+strash;dch;map -D $target;topo;stime -c;buffer -c;upsize -c -D $target;dnsize -c -D $target" \
+  {*}$map_lib_args {*}$lib_dont_use_args -constr $::env(OBJECTS_DIR)/abc.constr
 splitnets
 opt_clean -purge
 hilomap -singleton -hicell {*}$::env(TIEHI_CELL_AND_PORT) -locell {*}$::env(TIELO_CELL_AND_PORT)

@@ -18,6 +18,39 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["ctrl_enable_apb"]
+reason = "ENABLE (CTRL bit 0) is a level written by APB and read by the ingest"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["retired_gray", "framing_gray", "saturation_gray"]
+reason = "Gray counts that step at most once in 32 core_clk cycles, so a sample sees at most one changing bit"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_reset", "apb_reset"]
+reason = "each domain's synchronized reset is a level that the other domain reads as a reset notice"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "apb_rst_n"]
+modes = ["func"]
+reason = "raw resets, asynchronous at the pins, each into the two-flop reset synchronizer of its own clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "apb_rst_n"]
+modes = ["shift"]
+reason = "the tester holds both resets inactive while shifting, and each still reaches only its reset synchronizer"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_en"]
+modes = ["func"]
+reason = "scan_en is held low in function and changes only while the clocks are stopped"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
