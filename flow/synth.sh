@@ -17,14 +17,14 @@ dont_use="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*"
 
 # the constraints source their shared parts from the project root
 cd "$root"
-make -f "$FLOW_HOME/Makefile" --no-print-directory \
+make -f "$FLOW_HOME/Makefile" --no-print-directory NUM_CORES=4 \
   DESIGN_CONFIG="$root/flow/config.mk" \
   WORK_HOME="$out/work" \
   FLOW_VARIANT="$variant" \
   VERILOG_TOP_PARAMS="LANES $lanes" \
   DONT_USE_CELLS="$dont_use" \
   synth
-make -f "$FLOW_HOME/Makefile" --no-print-directory \
+make -f "$FLOW_HOME/Makefile" --no-print-directory NUM_CORES=4 \
   DESIGN_CONFIG="$root/flow/config.mk" \
   WORK_HOME="$out/work" \
   FLOW_VARIANT="$variant" \

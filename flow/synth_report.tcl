@@ -7,6 +7,18 @@ report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_c
 report_worst_slack -max -digits 1
 report_tns -digits 1
 
+# stall and step broadcast
+set stall [get_cells -quiet {u_seq/stall$*}]
+set step [get_cells -quiet {u_scalar/step*DFF*}]
+puts "stall_registers [llength $stall]"
+puts "step_registers [llength $step]"
+if {[llength $stall]} {
+  report_checks -path_delay max -corner slow -from $stall -format end -group_path_count 5 -digits 1
+}
+if {[llength $step]} {
+  report_checks -path_delay max -corner slow -from $step -format end -group_path_count 5 -digits 1
+}
+
 # flops behind clock gates
 set flops 0
 set gated 0

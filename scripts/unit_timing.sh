@@ -58,6 +58,7 @@ SDC
 # synthesis with the flow's own settings
 dont_use="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*"
 make_args=(-f "$FLOW_HOME/Makefile" --no-print-directory
+  NUM_CORES=4
   DESIGN_CONFIG="$root/flow/config.mk"
   DESIGN_NAME="$module"
   WORK_HOME="$work"
