@@ -1,0 +1,86 @@
+Own sign-off checks
+===================
+
+The sign-off command judges timing, layout and the netlist, but some targets
+of the slot are not among its checks: the Vt mix, the share of gated flops, the
+slack of the stall and broadcast paths, the slew of every clock tree pin and
+the scan chains. The scripts below measure these on the database and netlist
+that the flow writes. Each prints what it read and what it left out, prints its
+figures, and exits with 1 on a miss or when it cannot run (a missing file, a
+database without a clock tree, a path group that matches nothing).
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 16 24
+
+   * - Script
+     - Measures
+     - Limit
+     - Inputs
+   * - ``scripts/check_vt.tcl``
+     - SLVT cells as a share of the placed standard cells. Fill, decap, tap
+       and endcap cells are left out of the binding count, as are the banks.
+       The share with fill, decap and tap counted is printed beside it.
+     - at most 28%
+     - ``ODB``
+   * - ``scripts/check_gating.tcl``
+     - Flops whose clock pin is reached through a clock gate, walking up the
+       clock net through buffers and inverters. A gate whose enable is tied
+       high or open does not count. Ungated flops are listed by module.
+     - at least 85%
+     - ``ODB``, ``UNGATED_LIST``
+   * - ``scripts/report_critical.tcl``
+     - Worst setup and hold slack of the stall paths (the stall register in
+       ``u_seq`` to every clock-gate enable that it reaches) and of the
+       broadcast paths (the step register in ``u_scalar`` to the lane
+       registers that it reaches), found from the netlist's own connections.
+       Prints one line a group and side, such as ``stall setup func SS
+       0.422 ns``.
+     - slack not negative, every endpoint timed in one cycle with no exception
+     - ``ODB``, ``SDC``, ``MODE``, ``CORNER`` (SS or FF), ``SPEF``
+   * - ``scripts/check_clock_tree.tcl``
+     - Insertion delay and skew of ``core_clk`` and ``apb_clk`` at the
+       registers. Where the SDC sets ``set_max_transition -clock_path``, the
+       slew at every pin of the tree (the port, buffers, inverters, clock
+       gates, muxes and register clock pins).
+     - the SDC's clock path slew limit
+     - ``ODB``, ``SDC``, ``MODE``, ``CORNER``, ``SPEF``
+   * - ``scripts/scan_shift.sh``
+     - Traces each chain from ``scan_in[k]`` to ``scan_out[k]`` through
+       buffers and inverters, with its length and inversion, then shifts a
+       random pattern of 256 bits through every chain of the netlist in
+       Verilator with ``scan_en`` high and compares each bit that comes out.
+     - every chain shifts every bit, every flop is on a chain, every scan
+       flop and clock gate has SE on the ``scan_en`` tree
+     - a routed ``.odb`` or a netlist
+
+Runs
+----
+
+The Tcl scripts run in OpenROAD, for example::
+
+    ODB=build/mmse_slot/place/3_place.odb SDC=constraints/func.sdc CORNER=SS \
+      openroad -no_init -no_splash -exit scripts/report_critical.tcl
+
+``report_critical.tcl`` and ``check_clock_tree.tcl`` take one mode and one
+corner a run, and sign-off needs both modes at SS and FF. Without ``SPEF`` they
+estimate the wires from the placement. The clocks are propagated when the
+database holds a built tree (nets named ``clknet_*``), and ideal before it.
+Liberty views are those of the platform for each Vt flavour that the database
+uses, and the banks' typical view at every corner.
+
+In shift, ``scan_en`` holds SE of every scan flop at 1, so the D inputs of the
+lane registers have no check in that mode, and the broadcast group is printed
+as ``unchecked``. OpenSTA also passes no clock edge through a clock gate whose
+test enable is held at 1, so in shift the gated registers have no arrival and
+are left out of insertion and skew. Slew is computed there all the same.
+
+The scan simulation uses Yosys models written from the TT Liberty files. Clock
+gates get a latch model, fill, decap and tap cells an empty module, and the
+banks the platform's own model. Chains 0 to 6 run on ``core_clk`` and chain 7
+on ``apb_clk``. Both clocks run in phase, since no chain mixes them. The scan
+flops give QN only, so a chain inverts when its scan flops and inverters add up
+to an odd number.
