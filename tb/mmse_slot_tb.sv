@@ -434,6 +434,8 @@ module mmse_slot_tb;
   logic must_set [0:2] = '{1'b0, 1'b0, 1'b0};
   logic quiet [0:2] = '{1'b1, 1'b1, 1'b1};
   logic drop_possible = 1'b0;
+  realtime anchor_time [0:2] = '{0.0, 0.0, 0.0};
+  int anchor_count [0:2] = '{0, 0, 0};
   logic irq_must_high = 1'b0;
   logic irq_high_pending = 1'b0;
   realtime irq_high_time = 0.0;
@@ -667,6 +669,8 @@ module mmse_slot_tb;
       last_count[count] = 0;
       must_set[count] = 1'b0;
       quiet[count] = 1'b1;
+      anchor_time[count] = $realtime;
+      anchor_count[count] = 0;
     end
     drop_possible = 1'b0;
   endfunction
@@ -681,6 +685,7 @@ module mmse_slot_tb;
 
   function automatic void check_count(input int count, input logic [7:0] raw);
     int seen;
+    int steps;
     seen = last_count[count] + ((int'(raw) - last_count[count]) & 255);
     if (seen > ended_count[count]) begin
       fail($sformatf("%s reads %0d after %0d, but only %0d events can have happened", count_name(count), raw,
@@ -691,6 +696,16 @@ module mmse_slot_tb;
       last_count[count] = seen;
     end
     last_read_setup[count] = apb_setup_time;
+
+    // the core-side count moves at most one step in 32 core_clk cycles
+    steps = int'(($realtime - anchor_time[count] + apb_period_ns) / (32.0 * core_period_ns)) + 1;
+    if (last_count[count] - anchor_count[count] > steps)
+      fail($sformatf("%s rose by %0d in %0.0f ns, more than one step in 32 core_clk cycles allows", count_name(count),
+                     last_count[count] - anchor_count[count], $realtime - anchor_time[count]));
+    if ($realtime - anchor_time[count] > 2000.0) begin
+      anchor_time[count] = apb_setup_time;
+      anchor_count[count] = last_count[count];
+    end
   endfunction
 
   function automatic void check_status(input logic value);
