@@ -169,7 +169,7 @@ module mmse_stream_out (
 
   mmse_clock_gate u_out_gate (
     .clk(clk),
-    .enable(out_load),
+    .enable(out_load | reset),
     .test_enable(scan_en),
     .gated_clk(out_clk)
   );
@@ -182,12 +182,21 @@ module mmse_stream_out (
   );
 
   always @(posedge out_clk) begin
-    if (spare_valid) begin
+    if (spare_valid)
       out_data <= spare_data;
+    else
+      out_data <= fifo_data[beat_index];
+  end
+
+  // last and user are control outputs, so they are known from reset on
+  always @(posedge out_clk) begin
+    if (reset) begin
+      out_last <= 1'b0;
+      out_user <= 10'd0;
+    end else if (spare_valid) begin
       out_last <= spare_last;
       out_user <= spare_user;
     end else begin
-      out_data <= fifo_data[beat_index];
       out_last <= beat_index == 2'd3;
       out_user <= solution_user;
     end
