@@ -264,12 +264,18 @@ register is ignored, without error.
 Unused bits read 0. ``apb_irq`` is high while any bit is set in both IRQ_STATUS
 and IRQ_ENABLE, and follows them one apb_clk cycle later.
 
-The counts are the core's, seen through Gray-coded synchronizers, so they trail
-the solution stream by up to about 32 core_clk cycles for each event plus three
-apb_clk cycles. A count reaches the APB side one step at a time, and each step
-sets its IRQ_STATUS bit. RETIRED counts every solution, framing errors included.
-A reset of one domain alone leaves RETIRED and ERRORS as they were; only a reset
-of both clears them.
+The counts are the core's, seen through Gray-coded synchronizers. A solution is
+counted when it enters the output buffer, so one that a core reset drops after
+that point is still counted. RETIRED counts every solution, framing errors
+included. A count reaches the APB side one step at a time, and each step sets its
+IRQ_STATUS bit. A count shows an event within 32 core_clk cycles for each event
+still queued ahead of it, plus four apb_clk cycles. A reset of one domain alone
+leaves RETIRED and ERRORS as they were. A reset of both, with both pins low
+together for at least 8 apb_clk cycles, clears them.
+
+STATUS.CORE_RESET follows the core's synchronized reset two to three apb_clk
+cycles later. The core sees a change of ENABLE two to three core_clk cycles after
+the APB write that makes it.
 
 Requests that meet
 ------------------

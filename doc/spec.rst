@@ -249,8 +249,10 @@ Only a reset of both domains at once clears the retired and error counts.
 Port behaviour in reset: from the second rising edge after its domain's reset
 pin falls until that reset ends, ``gram_tready``, ``sol_tvalid``, ``apb_pready``
 and ``apb_irq`` are low. A transfer that completes up to that edge is taken
-normally, and is then lost to the reset. In the first cycle after the reset ends
-each port can take a transfer.
+normally, and is then lost to the reset. The reset ends at the second rising edge
+after the pin rises, and in the cycle that follows that edge each port can take a
+transfer: ``gram_tready`` is high if ENABLE is set, and an APB transfer held by
+the reset completes after its one wait state.
 
 Clock-domain crossings
 ----------------------
