@@ -27,7 +27,12 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export ADDER_MAP_FILE =
 export SYNTH_SCRIPT = $(PROJECT_DIR)/flow/synth.tcl
 export SYNTH_ARGS = -noabc -booth
-export SYNTH_HIERARCHICAL ?= 1
+# Flat, so that ABC sees the paths that cross units (sequencer to VRF read
+# to lane, lane to VRF write), which kept hierarchy left 185 ps short. Each
+# lane clocks its registers through its own clock gates, so flattening
+# merges no register across lanes. A hierarchical run (SYNTH_HIERARCHICAL=1)
+# gives the cell count of each unit.
+export SYNTH_HIERARCHICAL ?= 0
 export SYNTH_MINIMUM_KEEP_SIZE ?= 1000
 export CLOCK_GATE_CELL = ICGx1_ASAP7_75t_L
 export ABC_TARGET_PS = 600

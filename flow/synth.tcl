@@ -27,7 +27,7 @@ if {$::env(SYNTH_HIERARCHICAL)} {
   keep_hierarchy -min_cost $::env(SYNTH_MINIMUM_KEEP_SIZE)
   synth -flatten -run coarse:fine {*}$synth_args
 } else {
-  synth -flatten -run :fine {*}$synth_args
+  synth -run :fine {*}$synth_args
 }
 synth -top $::env(DESIGN_NAME) -run fine: {*}$synth_args
 chformal -remove
@@ -45,8 +45,14 @@ opt_clean
 clockgate -pos $::env(CLOCK_GATE_CELL) ENA:CLK:GCLK -tie_lo SE
 
 # registers keep their names for equivalence
+# They are named inside their own module before flattening, because a flat
+# register takes the first of its aliases, often a port of another unit.
 splitnets
 yosys rename -wire t:*DFF*
+if {!$::env(SYNTH_HIERARCHICAL)} {
+  flatten
+  opt -fast
+}
 
 # register mapping
 techmap -map $::env(LATCH_MAP_FILE)

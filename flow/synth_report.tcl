@@ -8,8 +8,13 @@ report_worst_slack -max -digits 1
 report_tns -digits 1
 
 # stall and step broadcast
-set stall [get_cells -quiet {u_seq/stall$*}]
-set step [get_cells -quiet {u_scalar/step*DFF*}]
+set stall [get_cells -quiet {u_seq?stall$*}]
+set step {}
+foreach cell [get_cells -quiet {u_scalar?step*}] {
+  if {[regexp {step\[[0-9]+\]\$} [get_full_name $cell]]} {
+    lappend step $cell
+  }
+}
 puts "stall_registers [llength $stall]"
 puts "step_registers [llength $step]"
 if {[llength $stall]} {

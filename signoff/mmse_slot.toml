@@ -20,17 +20,17 @@ sdc = ["constraints/shift.sdc"]
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["ctrl_enable_apb"]
+from = ["u_apb_regs.ctrl_enable"]
 reason = "ENABLE (CTRL bit 0) is a level written by APB and read by the ingest"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["retired_gray", "framing_gray", "saturation_gray"]
+from = ["u_retired_count.count_gray", "u_framing_count.count_gray", "u_saturation_count.count_gray"]
 reason = "Gray counts that step at most once in 32 core_clk cycles, so a sample sees at most one changing bit"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["core_reset", "apb_reset"]
+from = ["u_core_reset_sync.reset", "u_apb_reset_sync.reset"]
 reason = "each domain's synchronized reset is a level that the other domain reads as a reset notice"
 
 [[crossing]]
