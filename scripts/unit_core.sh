@@ -38,7 +38,7 @@ for run in "${runs[@]}"; do
   args=${run#* }
   log=$work/$name.log
   # shellcheck disable=SC2086
-  if timeout 600 "$work/obj/core_tb" $args > "$log" 2>&1 && grep -q "^PASS" "$log"; then
+  if timeout 120 "$work/obj/core_tb" $args > "$log" 2>&1 && grep -q "^PASS" "$log"; then
     passed=$((passed + 1))
     echo "pass $name $(grep -h cycles_per_problem "$log" || true)"
   else

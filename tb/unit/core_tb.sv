@@ -88,6 +88,28 @@ module core_tb #(
     cycle <= cycle + 1;
   end
 
+  // random streams, one xorshift state each
+  reg [31:0] gap_state;
+  reg [31:0] ready_state;
+  reg [31:0] stall_state;
+
+  function automatic [31:0] xorshift(input [31:0] state);
+    reg [31:0] value;
+    begin
+      value = state ^ (state << 13);
+      value = value ^ (value >> 17);
+      xorshift = value ^ (value << 5);
+    end
+  endfunction
+
+  // watchdog
+  always @(posedge core_clk) begin
+    if (cycle > 400000) begin
+      $display("FAIL time-out at cycle %0d with %0d of %0d solutions", cycle, received, records);
+      $finish;
+    end
+  end
+
   function automatic integer frame_beats(input integer record);
     frame_beats = cases[1 + RECORD_WORDS * record][27:16];
   endfunction
@@ -111,16 +133,16 @@ module core_tb #(
     beat = 0;
     @(negedge core_clk);
     while (beat < beats) begin
-      if ($urandom(seed) % 100 < gap_percent) begin
+      gap_state = xorshift(gap_state);
+      if (gap_state % 100 < gap_percent) begin
         gram_tvalid = 1'b0;
-        seed = seed + 1;
         @(negedge core_clk);
         continue;
       end
       if (beat < 68)
         word = cases[2 + RECORD_WORDS * record + beat];
       else
-        word = {$urandom(seed), $urandom(seed + 1), $urandom(seed + 2), $urandom(seed + 3)};
+        word = {gap_state, ~gap_state, gap_state ^ 32'h5a5a5a5a, ~beat};
       gram_tvalid = 1'b1;
       gram_tdata = word;
       gram_tlast = beat == beats - 1;
@@ -138,7 +160,8 @@ module core_tb #(
   // solution receiver and checker
   always @(posedge core_clk) begin
     if (core_rst_n) begin
-      if ($urandom(seed + 7) % 100 < ready_low_percent)
+      ready_state = xorshift(ready_state);
+      if (ready_state % 100 < ready_low_percent)
         sol_tready <= 1'b0;
       else
         sol_tready <= 1'b1;
@@ -179,7 +202,8 @@ module core_tb #(
   // random freezes of the whole solver, to show that a stall in any cycle changes no result
   always @(negedge core_clk) begin
     if (stall_percent > 0 && core_rst_n) begin
-      if ($urandom(seed + 13) % 100 < stall_percent)
+      stall_state = xorshift(stall_state);
+      if (stall_state % 100 < stall_percent)
         force dut.u_seq.stall_register = 1'b1;
       else
         release dut.u_seq.stall_register;
@@ -226,6 +250,9 @@ module core_tb #(
       trace = 0;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    gap_state = 32'h9e3779b9 ^ seed;
+    ready_state = 32'h85ebca6b ^ (seed << 3);
+    stall_state = 32'hc2b2ae35 ^ (seed << 7);
     for (record = 0; record < DEPTH; record = record + 1)
       cases[record] = 128'd0;
     $readmemh(case_file, cases);
