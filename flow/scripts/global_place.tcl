@@ -1,0 +1,24 @@
+source [file join [file dirname [info script]] setup.tcl]
+read_db $build_dir/floorplan/2_floorplan.odb
+read_sdc $::env(SDC_FILE)
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# The synthesized buffers go, so that timing-driven placement and repair
+# buffer the placed nets afresh.
+remove_buffers
+
+# placement
+# The target density sits a little above the 53% that the cells fill of the
+# rows, to keep the lanes compact around the stall and broadcast nets
+# without crowding the routing.
+global_placement -timing_driven -routability_driven -density 0.62
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+
+# supply pins of the new cells
+global_connect
+
+write_db $build_dir/place/3_1_global_place.odb
