@@ -1,0 +1,85 @@
+Trial synthesis at four and two lanes
+=====================================
+
+The complete RTL (commit 0e57dda) was synthesized with ``flow/synth.sh 4``
+and ``flow/synth.sh 2``, with the settings of the flow: flat, LVT only, SS
+libraries, ABC mapping against 600 ps, Booth multipliers and Yosys clock
+gating. Timing is at SS with the func constraints and ideal clocks. The
+area includes the four banks (1,376 um2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - LANES
+     - Cells
+     - Flops
+     - Flops behind clock gates
+     - Area (um2)
+     - Worst slack (ps)
+   * - 4
+     - 79,397
+     - 8,689
+     - 98.9%
+     - 11,136
+     - +21.0
+   * - 2
+     - 52,554
+     - 7,357
+     - 98.7%
+     - 8,015
+     - +0.4
+
+A hierarchical run at LANES = 4 (``SYNTH_HIERARCHICAL=1``, 79,829 cells)
+gives the share of each unit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Area (um2)
+   * - Lanes (4)
+     - 53,393
+     - 6,152
+   * - VRF
+     - 8,362
+     - 1,204
+   * - Reduction tree
+     - 3,533
+     - 438
+   * - Scalar unit with reciprocal
+     - 6,291
+     - 757
+   * - Stream in
+     - 2,330
+     - 395
+   * - Stream out
+     - 2,677
+     - 389
+   * - Sequencer
+     - 971
+     - 135
+   * - Bank control, APB block, counts, synchronizers
+     - 2,272
+     - 347
+   * - Banks (4 fakeram7_256x32)
+     -
+     - 1,376
+
+LANES = 4 is kept. Two lanes come nearer the estimate of 50,000 cells, but
+the matrix pass then takes 128 cycles of issue and each of the four short
+lane passes 8, about 80 cycles more per CG iteration, so a four-iteration
+problem would take about 870 cycles against the limit of 600. Four lanes
+stay within the planned size of 100,000 cells.
+
+Each lane is 13,300 cells, twice its share in the plan, the VRF is 8,400
+against 5,500 and the scalar unit 6,300 against 5,000. The lane alone meets
+the period at SS in LVT with 31 ps to spare (``scripts/unit_timing.sh
+mmse_lane LANES=4 INDEX=0``), so the three-stage complex multiply holds
+without SLVT before placement.
+
+The stall register (``u_seq.stall``) reaches its worst endpoint, the banks'
+chip enables, with 388 ps to spare, and the step register reaches every
+lane's operand register with 703 ps, both before wires. Not checked: hold,
+wires, and the throughput of a LANES = 2 build, which was estimated and not
+simulated.
