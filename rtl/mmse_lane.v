@@ -168,17 +168,17 @@ module mmse_lane #(
   reg [3:0] kind_s1;
   reg [3:0] kind_s2;
   reg [3:0] kind_s3;
-  reg [3:0] kind_s4;
-  reg [3:0] kind_s5;
+  reg       init_s1;
+  reg       update_xr_s3;
+  reg       update_p_s3;
+  reg       delta_s4;
+  reg       delta_s5;
   reg       saturated_register;
 
-  wire init_s1 = (kind_s1 == KIND_INIT_CG) | (kind_s1 == KIND_INIT_GS);
-  wire update_xr_s3 = kind_s3 == KIND_UPDATE_XR;
-  wire update_p_s3 = kind_s3 == KIND_UPDATE_P;
+  wire update_xr_s2 = kind_s2 == KIND_UPDATE_XR;
+  wire update_p_s2 = kind_s2 == KIND_UPDATE_P;
   wire delta_s3 = kind_s3 == KIND_GS_DELTA;
-  wire delta_s4 = kind_s4 == KIND_GS_DELTA;
-  wire delta_s5 = kind_s5 == KIND_GS_DELTA;
-  wire product_s3_used = (kind_s3 != 4'd0) & ~update_xr_s3 & ~update_p_s3 & (kind_s3 != KIND_INIT_GS);
+  wire product_s3_used = (kind_s3 != 4'd0) & ~update_xr_s3 & ~update_p_s3;
   wire update_saturated;
   wire delta_saturated;
   wire solution_saturated;
@@ -188,15 +188,21 @@ module mmse_lane #(
       kind_s1 <= 4'd0;
       kind_s2 <= 4'd0;
       kind_s3 <= 4'd0;
-      kind_s4 <= 4'd0;
-      kind_s5 <= 4'd0;
+      init_s1 <= 1'b0;
+      update_xr_s3 <= 1'b0;
+      update_p_s3 <= 1'b0;
+      delta_s4 <= 1'b0;
+      delta_s5 <= 1'b0;
       saturated_register <= 1'b0;
     end else begin
       kind_s1 <= kind_s0;
       kind_s2 <= (kind_s1 == KIND_INIT_GS) ? 4'd0 : kind_s1;
       kind_s3 <= kind_s2;
-      kind_s4 <= product_s3_used ? kind_s3 : 4'd0;
-      kind_s5 <= delta_s4 ? kind_s4 : 4'd0;
+      init_s1 <= (kind_s0 == KIND_INIT_CG) | (kind_s0 == KIND_INIT_GS);
+      update_xr_s3 <= update_xr_s2;
+      update_p_s3 <= update_p_s2;
+      delta_s4 <= delta_s3 & product_s3_used;
+      delta_s5 <= delta_s4;
       saturated_register <= error_saturated | update_saturated | delta_saturated | solution_saturated;
     end
   end
@@ -328,15 +334,31 @@ module mmse_lane #(
     end
   endfunction
 
-  wire        half_update = delta_s5 ? half_s5 : half_s3;
+  // update bases, read from the vector registers a cycle ahead
+  wire        half_update = delta_s4 ? half_s4 : half_s2;
   wire [35:0] x_update = update_x[36*half_update +: 36];
   wire [35:0] r_update = update_r[36*half_update +: 36];
-  wire [35:0] forward_base = update_p_s3 ? r_update : x_update;
+  wire        base_clk;
+
+  mmse_clock_gate base_gate (
+    .clk(clk),
+    .enable((update_xr_s2 | update_p_s2 | delta_s4) & ~stall),
+    .test_enable(scan_en),
+    .gated_clk(base_clk)
+  );
+
+  reg [35:0] forward_base;
+  reg [35:0] backward_base;
+
+  always @(posedge base_clk) begin
+    forward_base <= update_p_s2 ? r_update : x_update;
+    backward_base <= r_update;
+  end
 
   wire [18:0] forward_i = scaled_sum(forward_base[17:0], product0_s3, 1'b0);
   wire [18:0] forward_q = scaled_sum(forward_base[35:18], product1_s3, 1'b0);
-  wire [18:0] backward_i = scaled_sum(r_update[17:0], product2_s3, 1'b1);
-  wire [18:0] backward_q = scaled_sum(r_update[35:18], product3_s3, 1'b1);
+  wire [18:0] backward_i = scaled_sum(backward_base[17:0], product2_s3, 1'b1);
+  wire [18:0] backward_q = scaled_sum(backward_base[35:18], product3_s3, 1'b1);
 
   wire forward_over = forward_i[18] | forward_q[18];
   wire backward_over = backward_i[18] | backward_q[18];
@@ -408,8 +430,8 @@ module mmse_lane #(
   end
 
   // gauss-seidel solution update x + delta
-  wire [18:0] solution_wide_i = {x_update[17], x_update[17:0]} + {delta_i_s5[17], delta_i_s5};
-  wire [18:0] solution_wide_q = {x_update[35], x_update[35:18]} + {delta_q_s5[17], delta_q_s5};
+  wire [18:0] solution_wide_i = {forward_base[17], forward_base[17:0]} + {delta_i_s5[17], delta_i_s5};
+  wire [18:0] solution_wide_q = {forward_base[35], forward_base[35:18]} + {delta_q_s5[17], delta_q_s5};
   wire        solution_over_i = solution_wide_i[18] != solution_wide_i[17];
   wire        solution_over_q = solution_wide_q[18] != solution_wide_q[17];
   wire [17:0] solution_i = solution_over_i ? {solution_wide_i[18], {17{~solution_wide_i[18]}}} : solution_wide_i[17:0];
@@ -426,7 +448,7 @@ module mmse_lane #(
   wire [SLICES-1:0] slice_s3 = one_hot_s3[SLICES-1:0];
   wire [SLICES-1:0] slice_s5 = one_hot_s5[SLICES-1:0];
 
-  assign update_entry = delta_s5 ? entry_s5 : entry_s3;
+  assign update_entry = delta_s4 ? entry_s4 : entry_s2;
 
   assign x_write_enable = init_s1 ? slice_s1 : update_xr_s3 ? slice_s3 : solution_write ? slice_s5 : {SLICES{1'b0}};
   assign x_write_entry = init_s1 ? entry_s1 : update_xr_s3 ? entry_s3 : entry_s5;
@@ -447,7 +469,7 @@ module mmse_lane #(
     if (!reset) begin
       single_x_writer: assert (!((init_s1 & update_xr_s3) | (init_s1 & solution_write) | (update_xr_s3 & solution_write)));
       single_p_writer: assert (!(init_s1 & update_p_s3));
-      single_update_reader: assert (!(delta_s5 & (update_xr_s3 | update_p_s3)));
+      single_update_reader: assert (!(delta_s4 & (update_xr_s2 | update_p_s2)));
     end
   end
 
