@@ -315,6 +315,43 @@ module mmse_lane #(
   reg        half_s5;
   reg        skip_s5;
 
+  // complex sum for the reduction, or the rounding offset of a gauss-seidel delta
+  wire [35:0] half_unit = 36'd1 << (shift_s3 - 5'd1);
+  wire [35:0] offset0 = product0_s3[35] ? half_unit - 36'd1 : half_unit;
+  wire [35:0] offset1 = product1_s3[35] ? half_unit - 36'd1 : half_unit;
+  wire        negate1 = (kind_s3 == KIND_MATRIX_P) | (kind_s3 == KIND_MATRIX_X);
+  wire [36:0] addend_re = delta_s3 ? {1'b0, offset0} : {37{negate1}} ^ {product1_s3[35], product1_s3};
+  wire [35:0] augend_im = delta_s3 ? product1_s3 : product2_s3;
+  wire [36:0] addend_im = delta_s3 ? {1'b0, offset1} : {product3_s3[35], product3_s3};
+
+  wire sum_clk;
+
+  mmse_clock_gate sum_gate (
+    .clk(clk),
+    .enable(product_s3_used & ~stall),
+    .test_enable(scan_en),
+    .gated_clk(sum_clk)
+  );
+
+  reg [36:0] re_s4;
+  reg [36:0] im_s4;
+  reg [1:0]  entry_s4;
+  reg        half_s4;
+  reg [4:0]  shift_s4;
+  reg        skip_s4;
+
+  always @(posedge sum_clk) begin
+    re_s4 <= {product0_s3[35], product0_s3} + addend_re + {36'b0, negate1 & ~delta_s3};
+    im_s4 <= {augend_im[35], augend_im} + addend_im;
+    entry_s4 <= entry_s3;
+    half_s4 <= half_s3;
+    shift_s4 <= shift_s3;
+    skip_s4 <= skip_s3;
+  end
+
+  assign product_re = re_s4;
+  assign product_im = im_s4;
+
   // vector update, base + round(product, 12) or base - round(product, 12), saturated
   function [18:0] scaled_sum;
     input [17:0] base;
@@ -364,43 +401,6 @@ module mmse_lane #(
   wire backward_over = backward_i[18] | backward_q[18];
 
   assign update_saturated = (update_xr_s3 & (forward_over | backward_over)) | (update_p_s3 & forward_over);
-
-  // complex sum for the reduction, or the rounding offset of a gauss-seidel delta
-  wire [35:0] half_unit = 36'd1 << (shift_s3 - 5'd1);
-  wire [35:0] offset0 = product0_s3[35] ? half_unit - 36'd1 : half_unit;
-  wire [35:0] offset1 = product1_s3[35] ? half_unit - 36'd1 : half_unit;
-  wire        negate1 = (kind_s3 == KIND_MATRIX_P) | (kind_s3 == KIND_MATRIX_X);
-  wire [36:0] addend_re = delta_s3 ? {1'b0, offset0} : {37{negate1}} ^ {product1_s3[35], product1_s3};
-  wire [35:0] augend_im = delta_s3 ? product1_s3 : product2_s3;
-  wire [36:0] addend_im = delta_s3 ? {1'b0, offset1} : {product3_s3[35], product3_s3};
-
-  wire sum_clk;
-
-  mmse_clock_gate sum_gate (
-    .clk(clk),
-    .enable(product_s3_used & ~stall),
-    .test_enable(scan_en),
-    .gated_clk(sum_clk)
-  );
-
-  reg [36:0] re_s4;
-  reg [36:0] im_s4;
-  reg [1:0]  entry_s4;
-  reg        half_s4;
-  reg [4:0]  shift_s4;
-  reg        skip_s4;
-
-  always @(posedge sum_clk) begin
-    re_s4 <= {product0_s3[35], product0_s3} + addend_re + {36'b0, negate1 & ~delta_s3};
-    im_s4 <= {augend_im[35], augend_im} + addend_im;
-    entry_s4 <= entry_s3;
-    half_s4 <= half_s3;
-    shift_s4 <= shift_s3;
-    skip_s4 <= skip_s3;
-  end
-
-  assign product_re = re_s4;
-  assign product_im = im_s4;
 
   // gauss-seidel delta, the rounded product shifted down and saturated
   wire [36:0] shifted_i = $signed(re_s4) >>> shift_s4;
