@@ -431,6 +431,246 @@ def edge_problems(rng):
     return cases
 
 
+# exact rounding ties and lone saturations
+
+def lane_signs(element):
+    # lane k holds elements k, k+4, k+8 and k+12, so each lane gets both signs in I and in Q
+    return (1, -1) if (element // 4) % 2 == 0 else (-1, 1)
+
+
+def diagonal_of(values):
+    return [[(values[i], 0) if i == j else (0, 0) for j in range(16)] for i in range(16)]
+
+
+SCALE_KINDS = ("alpha p", "alpha Ap", "beta p")
+SCALE_SITES = [(backward, lane, half, negative) for backward in (False, True) for lane in range(4)
+               for half in (0, 1) for negative in (False, True)]
+
+
+class ScaleProbe:
+    """Stands in for model.add_scaled during a CG solve.
+
+    It notes every exact tie of round(gamma * v, 12) and can round the ties of one
+    site (x and p updates or r update, lane, half, sign) toward zero instead of
+    away from it. The model calls add_scaled for elements 0 to 15 of x, then r,
+    then p, so the call count gives the element and the kind.
+    """
+
+    def __init__(self, wrong=None):
+        self.wrong = wrong
+        self.calls = 0
+        self.ties = set()
+
+    def __call__(self, status, base, gamma, v, sign):
+        element = self.calls % model.USERS
+        kind = SCALE_KINDS[(self.calls // model.USERS) % 3]
+        self.calls += 1
+        result = []
+        for half in (0, 1):
+            product = gamma * v[half]
+            offset = model.rnd(product, model.STEP_FRACTION)
+            if product % (1 << model.STEP_FRACTION) == 1 << (model.STEP_FRACTION - 1):
+                self.ties.add((kind, element % 4, half, product < 0))
+                if self.wrong == (sign < 0, element % 4, half, product < 0):
+                    offset += 1 if product < 0 else -1
+            result.append(status.narrow(model.sat(base[half] + sign * offset, model.VECTOR_BITS)))
+        return tuple(result)
+
+
+def probed_cg(A, b, count, wrong=None):
+    probe = ScaleProbe(wrong)
+    original = model.add_scaled
+    model.add_scaled = probe
+    try:
+        status = model.Status()
+        x, _, trace = model.cg_solve(A, b, count, status)
+        solution = model.output_round(status, x)
+    finally:
+        model.add_scaled = original
+    return (solution, status.saturated), probe.ties, trace
+
+
+def plain_cg(A, b, count):
+    status = model.Status()
+    x, _, _ = model.cg_solve(A, b, count, status)
+    return model.output_round(status, x), status.saturated
+
+
+def scale_sites_shown(A, b, count):
+    """Sites whose wrong tie rounding changes the solution or its saturation bit."""
+    reference, ties, _ = probed_cg(A, b, count)
+    assert reference == plain_cg(A, b, count)
+    return {site for site in SCALE_SITES if probed_cg(A, b, count, site)[0] != reference}, ties
+
+
+def cg_forward_ties():
+    # A = 0.75 I gives alpha = 5461, which is odd, so alpha * 4b is a tie for every b that is an
+    # odd multiple of 512, and b / 512 = 7 mod 8 leaves x = 2 mod 4, where the output shows the tie
+    A = diagonal_matrix(12288)
+    magnitudes = [512 * m for m in (7, 15, 23, 31)]
+    b = []
+    for i in range(16):
+        sign_i, sign_q = lane_signs(i)
+        b.append((sign_i * magnitudes[(i // 4) % 4], sign_q * magnitudes[(i // 4 + 1) % 4]))
+    shown, ties = scale_sites_shown(A, b, 1)
+    _, _, trace = probed_cg(A, b, 1)
+    assert trace[0]["alpha"] == 5461
+    assert shown == {site for site in SCALE_SITES if not site[0]}
+    assert not plain_cg(A, b, 1)[1]
+    return A, b
+
+
+def cg_mixed_ties():
+    # eigenvalues 1/4 and 1 keep beta away from 0; with b an odd multiple of 512 and alpha and beta
+    # odd, alpha p and beta p are ties on every element and alpha Ap is one where A = 1
+    rng = random.Random(SEED)
+    wanted = {(kind, lane, half, negative) for kind in SCALE_KINDS for lane in range(4)
+              for half in (0, 1) for negative in (False, True)}
+    for _ in range(2000):
+        diagonal = [rng.choice((4096, 16384)) for _ in range(16)]
+        b = []
+        for i in range(16):
+            sign_i, sign_q = lane_signs(i)
+            b.append((sign_i * 512 * rng.choice((1, 3, 5, 7, 9)), sign_q * 512 * rng.choice((1, 3, 5, 7, 9))))
+        A = diagonal_of(diagonal)
+        (_, saturated), ties, _ = probed_cg(A, b, 2)
+        if saturated or ties != wanted:
+            continue
+        shown, _ = scale_sites_shown(A, b, 2)
+        if shown == set(SCALE_SITES):
+            return A, b
+    raise RuntimeError("no CG problem shows every tie site")
+
+
+def delta_tie_magnitudes(a):
+    """b > 0 for which round(4b * d, 42 - n) is a tie that the output rounding shows."""
+    d, n, _ = model.diagonal_reciprocal(a)
+    shift = 42 - n
+    found = []
+    for b in range(1, 32768):
+        product = 4 * b * d
+        if product % (1 << shift) != 1 << (shift - 1):
+            continue
+        delta = model.rnd(product, shift)
+        if delta >= model.STEP_MAX - 4:
+            break
+        if model.rnd(delta, 2) != model.rnd(delta - 1, 2):
+            found.append(b)
+    return found
+
+
+def gs_delta_sites(A, b):
+    """Tie sites of a one-sweep GS problem on a diagonal A, where x_i is the first delta."""
+    shown = set()
+    for i in range(16):
+        d, n, skip = model.diagonal_reciprocal(A[i][i][0])
+        shift = 42 - n
+        for half in (0, 1):
+            product = 4 * b[i][half] * d
+            if skip or product % (1 << shift) != 1 << (shift - 1):
+                continue
+            delta = model.rnd(product, shift)
+            wrong = delta + (1 if product < 0 else -1)
+            if abs(delta) < model.STEP_MAX and model.rnd(delta, 2) != model.rnd(wrong, 2):
+                shown.add((i % 4, half, product < 0))
+    return shown
+
+
+def gs_lone_overflow(lane, half):
+    # one sweep on a diagonal A, so x is the delta itself. Every lane sees rounding ties of both
+    # signs in I and Q, and row 12 + lane has A = 1/8 and 4b = -32768 in one half, whose delta
+    # saturates at -2^17. That is the only saturation, because x = -2^17 still fits the output.
+    tables = {a: delta_tie_magnitudes(a) for a in (14000, 9000, 2048)}
+    diagonal = [(14000, 9000)[(i // 4) % 2] for i in range(16)]
+    row = 12 + lane
+    diagonal[row] = 2048
+    b = []
+    for i in range(16):
+        table = tables[diagonal[i]]
+        signs = lane_signs(i)
+        b.append(tuple(signs[h] * table[(i // 4 + h + lane) % len(table)] for h in (0, 1)))
+    entry = list(b[row])
+    entry[half] = -8192
+    b[row] = tuple(entry)
+    A = diagonal_of(diagonal)
+
+    d, n, _ = model.diagonal_reciprocal(2048)
+    assert model.rnd(4 * -8192 * d, 42 - n) < -(1 << 17)
+    status = model.Status()
+    x, _, _ = model.gs_solve(A, b, 1, status)
+    model.output_round(status, x)
+    assert status.events == 1
+    assert gs_delta_sites(A, b) == {(k, h, negative) for k in range(4) for h in (0, 1) for negative in (False, True)}
+    return A, b
+
+
+def format_window(num, den):
+    # P >> (sh - 1), the 18 bits whose rounding gives the step size, and sh
+    mantissa_num, shift_num = model.norm(num)
+    mantissa_den, shift_den = model.norm(den)
+    shift = 22 + shift_num - shift_den
+    product = mantissa_num * model.recip(mantissa_den)
+    return (product >> (shift - 1) if shift >= 1 else None), shift
+
+
+def step_clamp_only(A, b, count, kind):
+    status = model.Status()
+    x, _, trace = model.cg_solve(A, b, count, status)
+    model.output_round(status, x)
+    clamps = [record[kind] == model.STEP_MAX for record in trace if kind in record]
+    return status.events == 1 and any(clamps), trace
+
+
+def step_clamp_problems():
+    pattern = [lane_signs(i) for i in range(16)]
+    cases = []
+
+    # P >> (sh - 1) = 2^18 - 1 rounds up to 2^17
+    for magnitude in range(600, 1024):
+        b = [(s[0] * magnitude, s[1] * magnitude) for s in pattern]
+        A = diagonal_matrix(510)
+        alone, trace = step_clamp_only(A, b, 1, "alpha")
+        if alone and format_window(trace[0]["rs"], trace[0]["pAp"])[0] == (1 << 18) - 1:
+            cases.append(("CG alpha rounds up to 2^17 and clamps, the only saturation", A, b, model.METHOD_CG, 1))
+            break
+
+    b = [(s[0] * 1000, s[1] * 1000) for s in pattern]
+    A = diagonal_matrix(256)
+    alone, trace = step_clamp_only(A, b, 1, "alpha")
+    assert alone and format_window(trace[0]["rs"], trace[0]["pAp"])[0] >= 1 << 18
+    cases.append(("CG alpha near 64 clamps, the only saturation", A, b, model.METHOD_CG, 1))
+
+    # pAp = 32 against rs near 2^29 puts the format shift below 1
+    A = diagonal_of([32767] + [1] * 15)
+    b = [(1, 0)] + [(s[0] * 1023, s[1] * 1023) for s in pattern[1:]]
+    alone, trace = step_clamp_only(A, b, 1, "alpha")
+    assert alone and format_window(trace[0]["rs"], trace[0]["pAp"])[1] <= 0
+    cases.append(("CG alpha far above 32 (format shift below 1) clamps, the only saturation", A, b, model.METHOD_CG, 1))
+
+    # a stiff A = 2 part with small b makes the first step overshoot, so rs grows more than 32 times
+    A = diagonal_of([128 if i % 4 == 0 else 32767 for i in range(16)])
+    for magnitude in range(1, 200):
+        b = [(s[0] * (100 if i % 4 == 0 else magnitude), s[1] * (100 if i % 4 == 0 else magnitude))
+             for i, s in enumerate(pattern)]
+        alone, trace = step_clamp_only(A, b, 2, "beta")
+        if alone and trace[0]["alpha"] < model.STEP_MAX:
+            cases.append(("CG beta clamps, the only saturation", A, b, model.METHOD_CG, 2))
+            break
+    assert len(cases) == 4
+    return cases
+
+
+def exact_problems():
+    cases = [("CG alpha p ties in every lane, I and Q, both signs", *cg_forward_ties(), model.METHOD_CG, 1),
+             ("CG alpha p, alpha Ap and beta p ties in every lane, I and Q, both signs",
+              *cg_mixed_ties(), model.METHOD_CG, 2)]
+    for lane in range(4):
+        for half in (0, 1):
+            cases.append(("GS delta ties, lone delta saturation in row %d %s" % (12 + lane, "IQ"[half]),
+                          *gs_lone_overflow(lane, half), model.METHOD_GS, 1))
+    return cases + step_clamp_problems()
+
+
 def problem_records(problems, first_tag):
     records = []
     for index, (A, b, method, count) in enumerate(problems):
@@ -511,7 +751,7 @@ def main():
     write_records(directory, "counts.hex", ["one problem by CG, then by GS, with counts 1 to 8"]
                   + SLOT_FORMAT, records)
 
-    edges = edge_problems(rng)
+    edges = edge_problems(rng) + exact_problems()
     records = problem_records([case[1:] for case in edges], 0x80)
     listing = ["record %d (tag 0x%02x): %s" % (k, 0x80 + k, case[0]) for k, case in enumerate(edges)]
     write_records(directory, "edge.hex", ["edge cases"] + listing + SLOT_FORMAT, records)

@@ -7,6 +7,7 @@ from fractions import Fraction
 import numpy
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import make_cases
 import mmse_model as model
 
 
@@ -169,6 +170,27 @@ def test_frames():
     assert [len(f[0]) for f in frames] == [10, 68]
     assert frames[1][1] == tuser
 
+
+
+def test_tie_checks():
+    A, b = make_cases.cg_forward_ties()
+    shown, ties = make_cases.scale_sites_shown(A, b, 1)
+    assert len(shown) == 16 and len(ties) == 16
+    moved = [(e[0] + 4, e[1] + 4) for e in b]
+    assert make_cases.scale_sites_shown(A, moved, 1) == (set(), set())
+
+    A, b = make_cases.gs_lone_overflow(3, 0)
+    assert len(make_cases.gs_delta_sites(A, b)) == 16
+    assert not make_cases.gs_delta_sites(A, [(e[0] + 1, e[1] + 1) for e in b])
+
+
+def test_lone_clamp_check():
+    for _, A, b, _, count in make_cases.step_clamp_problems():
+        kind = "alpha" if count == 1 else "beta"
+        assert make_cases.step_clamp_only(A, b, count, kind)[0]
+    # alpha clamps here too, but x saturates beside it
+    huge = [(30000, -30000), (-32768, 32767), (32767, 32767), (-30000, -30000)] * 4
+    assert not make_cases.step_clamp_only(make_cases.diagonal_matrix(164), huge, 1, "alpha")[0]
 
 if __name__ == "__main__":
     tests = [(name, f) for name, f in sorted(globals().items()) if name.startswith("test_")]
