@@ -68,9 +68,11 @@ gives the share of each unit:
 
 LANES = 4 is kept. Two lanes come nearer the estimate of 50,000 cells, but
 the matrix pass then takes 128 cycles of issue and each of the four short
-lane passes 8, about 80 cycles more per CG iteration, so a four-iteration
-problem would take about 870 cycles against the limit of 600. Four lanes
-stay within the planned size of 100,000 cells.
+lane passes 8, about 80 cycles more per CG iteration. The solver's own
+bench (``scripts/unit_core.sh 2``, at commit 0e57dda) measured 754 cycles
+between four-iteration CG retirements at LANES = 2, bit-exact, against the
+limit of 600 and 454 at LANES = 4. Four lanes stay within the planned size of
+100,000 cells, so the throughput limit decides the lane count.
 
 Each lane is 13,300 cells, twice its share in the plan, the VRF is 8,400
 against 5,500 and the scalar unit 6,300 against 5,000. The lane alone meets
@@ -80,6 +82,7 @@ without SLVT before placement.
 
 The stall register (``u_seq.stall``) reaches its worst endpoint, the banks'
 chip enables, with 388 ps to spare, and the step register reaches every
-lane's operand register with 703 ps, both before wires. Not checked: hold,
-wires, and the throughput of a LANES = 2 build, which was estimated and not
-simulated.
+lane's operand register with 703 ps, both before wires. Not checked here:
+hold and wires. In the LANES = 2 solver bench the latency run missed the
+specification's bound for CG counts 7 and 8 (1,545 cycles against 1,500 at
+count 8); the bound is written for four lanes.
