@@ -46,10 +46,11 @@ module mmse_lane #(
   localparam [3:0] KIND_UPDATE_XR = 4'd7;
   localparam [3:0] KIND_UPDATE_P  = 4'd8;
   localparam [3:0] KIND_GS_DELTA  = 4'd9;
+  localparam [3:0] KIND_DIAG      = 4'd10;
 
   // this lane's part of the op
   wire owner = (LANES == 4) ? (op_element[1:0] == INDEX) : (op_element[0] == INDEX);
-  wire lane_kind = (op_kind != 4'd0) & (op_kind != 4'd10);
+  wire lane_kind = (op_kind != 4'd0) & (op_kind != KIND_DIAG);
   wire [3:0] kind_s0 = (lane_kind & (op_kind != KIND_GS_DELTA | owner)) ? op_kind : 4'd0;
   wire       half_s0 = (SLICES > 1) ? op_half : 1'b0;
 
@@ -309,12 +310,6 @@ module mmse_lane #(
     skip_s3 <= skip_s2;
   end
 
-  reg [17:0] delta_i_s5;
-  reg [17:0] delta_q_s5;
-  reg [1:0]  entry_s5;
-  reg        half_s5;
-  reg        skip_s5;
-
   // complex sum for the reduction, or the rounding offset of a gauss-seidel delta
   wire [35:0] half_unit = 36'd1 << (shift_s3 - 5'd1);
   wire [35:0] offset0 = product0_s3[35] ? half_unit - 36'd1 : half_unit;
@@ -420,6 +415,12 @@ module mmse_lane #(
     .test_enable(scan_en),
     .gated_clk(delta_clk)
   );
+
+  reg [17:0] delta_i_s5;
+  reg [17:0] delta_q_s5;
+  reg [1:0]  entry_s5;
+  reg        half_s5;
+  reg        skip_s5;
 
   always @(posedge delta_clk) begin
     delta_i_s5 <= delta_i;

@@ -146,10 +146,10 @@ module mmse_reduce #(
     .gated_clk(pair_clk)
   );
 
-  reg [37:0] pair0_re_s5;
-  reg [37:0] pair0_im_s5;
-  reg [37:0] pair1_re_s5;
-  reg [37:0] pair1_im_s5;
+  reg  [37:0] pair0_re_s5;
+  reg  [37:0] pair0_im_s5;
+  wire [37:0] pair1_re_s5;
+  wire [37:0] pair1_im_s5;
 
   wire [36:0] re0 = lane_re[0 +: 37];
   wire [36:0] re1 = lane_re[37 +: 37];
@@ -163,20 +163,23 @@ module mmse_reduce #(
 
   generate
     if (LANES == 4) begin : pair_four
+      reg  [37:0] re_s5;
+      reg  [37:0] im_s5;
       wire [36:0] re2 = lane_re[74 +: 37];
       wire [36:0] re3 = lane_re[111 +: 37];
       wire [36:0] im2 = lane_im[74 +: 37];
       wire [36:0] im3 = lane_im[111 +: 37];
 
       always @(posedge pair_clk) begin
-        pair1_re_s5 <= {re2[36], re2} + {re3[36], re3};
-        pair1_im_s5 <= {im2[36], im2} + {im3[36], im3};
+        re_s5 <= {re2[36], re2} + {re3[36], re3};
+        im_s5 <= {im2[36], im2} + {im3[36], im3};
       end
+
+      assign pair1_re_s5 = re_s5;
+      assign pair1_im_s5 = im_s5;
     end else begin : pair_two
-      always @(*) begin
-        pair1_re_s5 = 38'd0;
-        pair1_im_s5 = 38'd0;
-      end
+      assign pair1_re_s5 = 38'd0;
+      assign pair1_im_s5 = 38'd0;
     end
   endgenerate
 
