@@ -65,8 +65,9 @@ module mmse_seq #(
   localparam DELTA_CYCLE = ROW_OPS + 7;
   localparam ROW_CYCLES = ROW_OPS + 13;
 
-  // The last update writes x and r up to 3 cycles after its op, so the next
-  // problem's initial writes start after that.
+  // The last update writes x and r up to 3 cycles after its op, and the copy
+  // reads x group k from 3 + k cycles after the tail starts. The next
+  // problem's initial writes (x = 0, r = p = 4b) must land after both.
   localparam TAIL_CYCLES = 2;
 
   // an error retirement waits until the previous copy has left the engine
