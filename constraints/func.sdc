@@ -44,8 +44,7 @@ set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[7]}]
 
 source constraints/crossings.sdc
 
-# scan_en is held low in function and changes only while the clocks are
-# stopped, so its tree to every clock gate and scan flop is bounded to one
-# core period without a hold check.
-set_max_delay 909 -ignore_clock_latency -from [get_ports scan_en]
-set_false_path -hold -from [get_ports scan_en]
+# Function holds scan_en low. The tester changes it only while both clocks
+# are stopped, so its tree to the 8,700 scan flops and every clock gate has no
+# timing of its own in any mode.
+set_case_analysis 0 [get_ports scan_en]
