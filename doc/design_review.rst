@@ -22,8 +22,11 @@ Cases 10 to 12 came from a second reading of the plan and the requirements.
      - high
      - Each bank has a two-entry read buffer outside the stall gate that catches both words and hands them on
        first after the release. The sequencer issues no read while stalled.
-     - Bench run ``test=backpressure``, bit-exact against the model, with the stall released at every cycle
-       offset.
+     - Bench run ``test=backpressure``, bit-exact against the model. As built, a back-pressure stall can
+       rise only at a retirement, which falls in the next problem's initialization while its b reads are in
+       flight, and a starvation stall only with the pipeline empty, so the ports cannot raise the stall in
+       every cycle of a matrix-pass row. The solver's own bench (``scripts/unit_core.sh``) forces the stall
+       register high in 20 to 40% of random cycles, matrix passes included, and stays bit-exact.
    * - 2
      - One problem arrives and the input goes idle. A starvation stall freezes the copy of x, so the last
        solution never leaves. A stall taken two edges after ``sol_tready`` falls overflows a two-entry skid,
