@@ -10,7 +10,7 @@ NUM_CORES ?= 8
 export BUILD_DIR PLATFORM_DIR SDC_FILE NUM_CORES
 
 OPENROAD := openroad -no_init -no_splash -exit
-SCRIPTS := $(CURDIR)/flow/scripts
+SCRIPTS ?= $(CURDIR)/flow/scripts
 SYNTH := $(BUILD_DIR)/synth
 FLOORPLAN := $(BUILD_DIR)/floorplan
 PLACE := $(BUILD_DIR)/place
@@ -124,7 +124,7 @@ picture: $(PLACE)/placed.png
 	pngquant --force --output doc/images/placed.png 4 $<
 
 # CI-level checks: every check runs, and the tally decides
-CHECKS := signoff_design unit_benches place signoff_early floorplan_targets gating vt
+CHECKS := signoff_design four_state unit_benches place signoff_early floorplan_targets gating vt
 
 check:
 	@passed=0; failed=0; \
@@ -142,7 +142,10 @@ check:
 .PHONY: $(addprefix check-,$(CHECKS))
 
 check-signoff_design:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants
+
+check-four_state:
+	scripts/four_state.sh
 
 check-unit_benches:
 	@status=0; \

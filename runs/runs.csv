@@ -3,3 +3,9 @@ synth_speed_flat,0e57dda,synth,-258.1,-439829.4,,,,11208.5,77355,ORFS ABC speed 
 synth_map_hier,0e57dda,synth,-184.9,-229085.5,,,,11193.5,79829,ABC map -D 600; kept hierarchy; LANES 4; SS ideal clocks
 synth_lanes4,0e57dda,synth,0.0,0.0,,,,11135.6,79397,ABC map -D 600; flat; LANES 4 (chosen); worst slack +21.0 ps
 synth_lanes2,0e57dda,synth,0.0,0.0,,,,8015.5,52554,as synth_lanes4 at LANES 2; worst slack +0.4 ps
+place_first,7f1d6d0,place,-31.6,-21455.2,,,,12171.3,81000,netlist of 0e57dda; scan_en on a buffer chain 23 deep; area with banks
+place_held,df3394f,place,-2.2,-14.2,,,,11979.5,78305,scan_en held by case analysis in the flow; 9162 loads unbuffered; check_floorplan fails
+place_free_a,df3394f,place,-29.2,-8031.7,,,,12123.5,78720,scan_en free without a bound; no fanout limit
+place_free_b,df3394f,place,-43.4,-5085.4,,,,12072.8,79685,scan_en free without a bound; fanout limit 20
+place_bound_c,df3394f,place,-27.3,-5498.9,,,,12110.9,78731,scan_en free with a 909 ps bound; no fanout limit; tree 18 levels
+place_bound_d,df3394f,place,-5.1,-44.1,,,,12061.3,79575,scan_en free with a 909 ps bound; fanout limit 20 (kept); tree 9 levels

@@ -365,7 +365,34 @@ foreach inst [$block getInsts] {
     incr scan_enable_loads
   }
 }
-verdict scan_enable [expr {$loose_enables == 0}] "$scan_enable_loads SE pins, $loose_enables not driven from scan_en"
+# scan_en tree, held by case analysis in both modes and so never timed by
+# sign-off, must still be buffered for its slew
+set widest 0
+set levels 0
+set nets [list [[$block findBTerm scan_en] getNet]]
+while {[llength $nets] > 0} {
+  set next {}
+  foreach net $nets {
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      incr loads
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        lappend next [[$inst getFirstOutput] getNet]
+      }
+    }
+    set widest [expr {max($widest, $loads)}]
+  }
+  if {[llength $next] > 0} {
+    incr levels
+  }
+  set nets $next
+}
+verdict scan_enable [expr {$loose_enables == 0 && $widest <= 64}] \
+  "$scan_enable_loads SE pins, $loose_enables not driven from scan_en, tree of $levels levels with at most $widest loads a net (64 allowed)"
 
 puts "check_floorplan: $failures failed"
 exit [expr {$failures > 0}]

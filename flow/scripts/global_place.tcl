@@ -1,9 +1,21 @@
 source [file join [file dirname [info script]] setup.tcl]
 read_db $build_dir/floorplan/2_floorplan.odb
 read_sdc $::env(SDC_FILE)
+
+# Function and shift both hold scan_en by case analysis, which leaves its
+# 9,000 loads on one unbuffered net. Here it switches, so that repair builds
+# its tree, bounded to one core period like a crossing because it also
+# reaches the apb_clk registers.
+unset_case_analysis [get_ports scan_en]
+set_max_delay 909 -ignore_clock_latency -from [get_ports scan_en]
+set_false_path -hold -from [get_ports scan_en]
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal M2-M7 -clock M4-M7
+
+# Repair for slew alone strings the 8,900 scan_en loads on one chain of
+# buffers, 60 deep. A fanout limit makes repair build a tree by location.
+set_max_fanout 20 [current_design]
 
 # The synthesized buffers go, so that timing-driven placement and repair
 # buffer the placed nets afresh.

@@ -34,6 +34,10 @@ set wns [worst_slack [find_timing_paths -path_delay max -scenes slow -group_path
 regexp {tns max (\S+)} [capture {report_tns -max}] -> tns
 check_setup -verbose > $reports/check_setup.rpt
 
+# hold with ideal clocks at the fast corner, before the tree and hold repair
+set hold [worst_slack [find_timing_paths -path_delay min -scenes fast -group_path_count 1]]
+report_checks -path_delay min -scenes fast -group_path_count 20 -format end > $reports/hold_end.rpt
+
 # stall paths, from the stall register to every clock gate enable
 # Synthesis names each register after the wire that it drives, so the stall
 # register is u_seq.stall and the step register u_scalar.step.
@@ -79,14 +83,35 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {100 * ($cell_area + $macro_area) / $core_area}]
 
+# fill of the half-density bands in front of the bank pins
+set bands {}
+foreach blockage [$block getBlockages] {
+  if {[$blockage getMaxDensity] >= 100} {
+    continue
+  }
+  set band [$blockage getBBox]
+  set filled 0.0
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    set dx [expr {min([$box xMax], [$band xMax]) - max([$box xMin], [$band xMin])}]
+    set dy [expr {min([$box yMax], [$band yMax]) - max([$box yMin], [$band yMin])}]
+    if {$dx > 0 && $dy > 0 && ![[$inst getMaster] isBlock]} {
+      set filled [expr {$filled + double($dx) * $dy}]
+    }
+  }
+  lappend bands [format "%.0f" [expr {100 * $filled / ([$band getDX] * double([$band getDY]))}]]
+}
+
 set summary [open $build_dir/place/summary.txt w]
 puts $summary [format "wns_ps %.1f" $wns]
 puts $summary [format "tns_ps %.1f" $tns]
+puts $summary [format "hold_ideal_ps %.1f" $hold]
 puts $summary [format "stall_slack_ps %.1f" $stall_slack]
 puts $summary "stall_enables [llength $stall_paths] of [llength $enables]"
 puts $summary [format "broadcast_slack_ps %.1f" $broadcast_slack]
 puts $summary "broadcast_endpoints [llength $broadcast_paths]"
 puts $summary [format "utilization_pct %.1f" $utilization]
+puts $summary "band_fill_pct [join $bands { }]"
 puts $summary [format "cell_area_um2 %.1f" $cell_area]
 puts $summary "cells $cells"
 puts $summary [format "slvt_pct %.1f" [expr {100.0 * $slvt / $cells}]]
