@@ -223,6 +223,76 @@ A CG iteration takes about 125 to 140 cycles with four lanes, so a
 four-iteration CG problem retires at most every 600 cycles when problems arrive
 back to back. The matrix-vector pass takes 256 / LANES cycles of issue.
 
+Schedule
+^^^^^^^^
+
+The sequencer issues one operation a cycle on a fixed schedule. With four lanes
+a CG problem runs as follows (cycles of issue, unstalled):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - take the problem from the slot ring
+     - 1
+   * - r = p = 4b, x = 0, rs = r^H r started
+     - 4
+   * - Ap = A p, one bank read and one row quarter a cycle
+     - 64, then 5 waiting for Ap_15
+   * - pAp pass, then α in every lane's operand register
+     - 4, then 19 (sum registered 7 cycles after the last operation, α 13 later)
+   * - x += α p and r -= α Ap in one pass
+     - 4
+   * - rs_new pass, then β
+     - 4, then 13 (β 7 cycles after rs_new)
+   * - p = r + β p, and the next matrix pass follows at once
+     - 4
+   * - one iteration
+     - 117
+   * - last iteration (no rs_new, β or p)
+     - 96, then 2 cycles of tail
+
+The copy of x into the output FIFO and the next problem's initialization overlap
+the tail, so back-to-back four-iteration problems retire every 454 cycles. A GS
+problem spends 4 cycles on initialization and 16 on the diagonal reads, then 17
+cycles a row, 272 a sweep. A frame with a framing error takes 9 cycles and no
+computation.
+
+α path
+^^^^^^
+
+The budget from the registered pAp sum to α in every lane's operand register is
+14 cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+   * - 0
+     - pAp sum register in the reduction tree
+   * - 1, 2
+     - normalization: byte leading-zero count and coarse shift, then fine shift, rounding and its carry
+   * - 3
+     - seed table
+   * - 4 to 8
+     - Newton step: m · s as carry-save rows, their sum, c = 2^27 - t, s · c as carry-save rows, q
+   * - 9 to 11
+     - α multiply: rows reduced to four, final add, shift of P by sh - 1 with the overflow test
+   * - 12
+     - format: rounding and clamp
+   * - 13
+     - broadcast register in the scalar unit
+   * - 14
+     - operand register in each lane
+
+β uses the reciprocal of rs prepared during the matrix pass, so it needs only
+normalization (cycles 1 and 2), the multiply (3 to 5), the format (6) and the
+broadcast register (7). The centre of the die is within 110 um of every lane, so
+the broadcast register reaches every lane's operand register in one cycle with
+no repeater.
+
 Latency is counted from the last beat of a frame to the last beat of its
 solution, with ``sol_tready`` held high and no other problem in the slot. It is
 at most 300 + 150 · count cycles for CG, 300 + 450 · count cycles for GS and 300
@@ -354,3 +424,66 @@ cycles that it leaves. The choice is made at each bank's own port, and every
 bank's write path has the same number of registers, so a write delayed on its way
 to a far bank can never meet a read. The solver reads b and A only from a slot
 that is completely loaded, so a slot is never read and written in the same cycle.
+
+Floorplan and sizes
+-------------------
+
+Data flows from west to east: the Gram stream enters on the west edge, the
+solutions leave on the east edge, and clocks, resets, APB and scan pins sit on
+the north edge. Bank l sits beside lane l. B0 and B2 form a west column and B1 and
+B3 an east column, each bank flush with the north or south core edge. The banks'
+pins are all on one edge of the macro, so B0 and B2 are mirrored about the y axis
+and B1 and B3 are unrotated, which turns every pin edge toward the lanes. No bank
+is turned by 90 degrees. Each bank has a 2 um halo, and a band 5 um deep in front
+of its pin edge is held at half density for the hold buffers that the banks'
+50 ps hold time needs. The reduction tree, the scalar unit and the stall register
+sit at the centre, where the lanes meet, so the broadcast of α and β reaches
+every lane in one cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Size
+     - Figure
+     - Derivation
+   * - Cell area after scan swap
+     - 10,455 um²
+     - first synthesis at four lanes, 79,400 cells, with scan flops in place of plain ones
+   * - Bank area
+     - 1,405 um²
+     - four banks of 8.36 x 42 um
+   * - Core
+     - 167.184 x 127.440 um
+     - (10,455 + 1,405) / 0.56 = 21,180 um² at 1.3:1, on the row height of 0.216 um and a width step of 0.432 um
+   * - Die
+     - 171.504 x 131.760 um
+     - core plus a 2.16 um margin on each side
+   * - Channel between the banks of a column
+     - 43.4 um
+     - 127.44 um less two banks of 42 um and their halos
+
+The first estimate of 6,700 um² of cells and a 137 x 105 um core assumed about
+50,000 cells. Each lane synthesizes to about 13,300 cells, twice the planned
+share, because an 18 x 18 real multiply maps to about 2,200 cells, so the core
+was sized again from the netlist. The figures above are from the floorplan of
+the first full synthesis and move with it.
+
+Timing budgets at 909 ps, with 27 ps of setup uncertainty:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget inside the block
+   * - Gram inputs (360 ps outside)
+     - 522 ps less the first flop's setup, counted from the mean clock arrival; the first flop stands at the west pins
+   * - Solution outputs (450 ps outside)
+     - 432 ps from the mean clock arrival, last flop at the east pins
+   * - APB (5 ns outside, 10 ns period)
+     - 4.97 ns each way
+   * - Scan ports in func, and every port in shift
+     - 60% of the period of the port's clock
+   * - Bank read
+     - 218 ps clock to output in the banks' typical model, 240 ps with the 10% derate, leaving about 640 ps to the capture register
+   * - Stall
+     - one cycle from the stall register through a buffer tree to about 200 clock-gate enables across the die, less the gate's setup and its early clock
