@@ -219,9 +219,8 @@ after which frames line up again.
 Throughput and latency
 ----------------------
 
-A CG iteration takes about 125 to 140 cycles with four lanes, so a
-four-iteration CG problem retires at most every 600 cycles when problems arrive
-back to back. The matrix-vector pass takes 256 / LANES cycles of issue.
+A CG iteration takes 117 cycles with four lanes, and a four-iteration CG problem
+must retire at most every 600 cycles when problems arrive back to back. The matrix-vector pass takes 256 / LANES cycles of issue.
 
 Schedule
 ^^^^^^^^
