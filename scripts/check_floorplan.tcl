@@ -228,6 +228,47 @@ foreach net_name {VDD VSS} {
 verdict supply [expr {$unconnected == 0 && [llength $supply_pins] == 0}] \
   "$unconnected supply pins off VDD/VSS, block pins only on M9 for every net: [expr {[llength $supply_pins] == 0 ? "yes" : "no, $supply_pins"}]"
 
+# bank supply pins, M4 rails met by M5 straps through vias inside the bank
+set rail_vias [dict create]
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} {
+        continue
+      }
+      set via [$box getTechVia]
+      if {$via eq "NULL"} {
+        set via [$box getBlockVia]
+      }
+      if {[[$via getBottomLayer] getName] eq "M4"} {
+        dict lappend rail_vias $net_name [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      }
+    }
+  }
+}
+dict for {bank inst} $banks {
+  set box [$inst getBBox]
+  set counts {}
+  foreach net_name {VDD VSS} {
+    set count 0
+    if {[dict exists $rail_vias $net_name]} {
+      foreach point [dict get $rail_vias $net_name] {
+        lassign $point x y
+        if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
+          incr count
+        }
+      }
+    }
+    lappend counts $count
+  }
+  verdict B${bank}_supply [expr {[lindex $counts 0] > 0 && [lindex $counts 1] > 0}] \
+    "[lindex $counts 0] VDD and [lindex $counts 1] VSS vias from the M4 rails to the grid"
+}
+
 # scan chains
 # Each chain is traced from its scan_in port through buffers and inverters
 # to the next SI pin, and so on to a scan_out port. Clocks and scan_en are
