@@ -9,12 +9,13 @@ read_sdc $::env(SDC_FILE)
 unset_case_analysis [get_ports scan_en]
 set_max_delay 909 -ignore_clock_latency -from [get_ports scan_en]
 set_false_path -hold -from [get_ports scan_en]
+
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# Repair for slew alone strings the 8,900 scan_en loads on one chain of
-# buffers, 60 deep. A fanout limit makes repair build a tree by location.
+# Repair for slew alone strings the scan_en loads on one chain of buffers,
+# 23 deep. A fanout limit makes repair build a tree by location.
 set_max_fanout 20 [current_design]
 
 # The synthesized buffers go, so that timing-driven placement and repair
@@ -22,7 +23,7 @@ set_max_fanout 20 [current_design]
 remove_buffers
 
 # placement
-# The target density sits a little above the 53% that the cells fill of the
+# The target density sits a little above the 56% that the cells fill of the
 # rows, to keep the lanes compact around the stall and broadcast nets
 # without crowding the routing.
 global_placement -timing_driven -routability_driven -density 0.62
