@@ -31,7 +31,9 @@ run has been made.
 | Utilization at placement | 56% starting | 56.6% | `place_main` |
 | SLVT share | at most 28% | 0.3% | `place_main` |
 | Flops behind clock gates | at least 85% | 98.96% | `scripts/check_gating.tcl` in `make check` on commit 9ca0de2 |
-| Hold at FF, both modes | >= 0 | not measured on a built tree; -13.8 ps with ideal clocks at placement | `place_main` |
+| core_clk setup at SS and hold at FF, func, after detailed routing | >= 0 | setup -10.6 ps (TNS -29.7 ps), hold +9.2 ps, router violations 0, no global-route overflow | `route_first` (runs/route_first.rst), an older netlist |
+| Shift mode after detailed routing | >= 0 | setup +723.0 ps, hold +15.1 ps | `route_first` |
+| Hold at FF, both modes, on the current netlist | >= 0 | not measured on a built tree; -13.8 ps with ideal clocks at placement | `place_main` |
 | Shift mode, 200 MHz | met | not measured after placement | |
 | Static IR drop | within 3% per rail | not measured | |
 | DRC, LVS, antennas | clean | not run (no routed layout) | |
@@ -48,10 +50,11 @@ moves no count step by the trace worked by hand, but the proof did not finish.
 Closed: the specification and interface description, the reference model and
 its vectors, the full RTL, the top-level testbench with mutants and coverage,
 the constraints of both modes, and the flow from synthesis through detailed
-placement with scan stitched. Open: the clock tree and routing stages are
-written (flow/scripts/cts.tcl, global_route.tcl, detail_route.tcl) but have not
-yet given a routed database; the final views, the ECO stage and the whole
-sign-off run are still to come. Each miss is listed in `signoff/pending`.
+placement with scan stitched. Open: the clock tree and routing stages
+(flow/scripts/cts.tcl, global_route.tcl, detail_route.tcl) have routed one
+earlier placed database cleanly in the router's view (runs/route_first.rst), but
+they are not yet in the Makefile, and the final stage, GDS, ECO stage, hand-off
+views and the whole sign-off run are still to come. Each miss is listed in `signoff/pending`.
 
 ## Tools
 
