@@ -18,8 +18,8 @@ banks in the four corners and the lanes between them.
 ## State
 
 Placement figures are from the run `place_main` (runs/runs.csv) on commit be45242, and bench figures from commit 947fa59; neither part has changed since. The design is
-**not signed off**: it has been placed, not yet routed, and no whole sign-off
-run has been made.
+**not signed off**: the current netlist is placed, one earlier netlist has been
+routed, and no whole sign-off run has been made.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -34,9 +34,8 @@ run has been made.
 | core_clk setup at SS and hold at FF, func, after detailed routing | >= 0 | setup -10.6 ps (TNS -29.7 ps), hold +9.2 ps, router violations 0, no global-route overflow | `route_first` (runs/route_first.rst), an older netlist |
 | Shift mode after detailed routing | >= 0 | setup +723.0 ps, hold +15.1 ps | `route_first` |
 | Hold at FF, both modes, on the current netlist | >= 0 | not measured on a built tree; -13.8 ps with ideal clocks at placement | `place_main` |
-| Shift mode, 200 MHz | met | not measured after placement | |
 | Static IR drop | within 3% per rail | not measured | |
-| DRC, LVS, antennas | clean | not run (no routed layout) | |
+| DRC, LVS, antennas | clean | not run (no GDS yet) | |
 | Bench, coverage, mutants | pass | pass: 12 runs; lines 100%, branches 98.9%; mutants 28 of 30 and 20 of 20 | `signoff run --only lock,design,bench,coverage,mutants` |
 
 LANES is 4. Two lanes give 52,554 cells against 79,397 at synthesis, but 754
