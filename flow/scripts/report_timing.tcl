@@ -59,8 +59,10 @@ proc corner_slack {corner side} {
     }
   }
   if {$worst eq ""} {
-    set path [lindex [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1] 0]
-    set worst [expr {$path eq "" ? "inf" : [get_property $path slack]}]
+    set worst inf
+    foreach path [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1] {
+      set worst [expr {min($worst, [get_property $path slack])}]
+    }
   }
   return [list $worst $total]
 }

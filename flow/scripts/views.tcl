@@ -1,0 +1,86 @@
+set build_dir $::env(BUILD_DIR)
+set_thread_count $::env(NUM_CORES)
+set view $::env(VIEW)
+set final $build_dir/final
+set views $final/views
+file mkdir $views
+
+# One corner a session, because with several loaded a Liberty view takes
+# the slow corner's clock to output at the fast one too.
+set corner [expr {$view in {SS FF} ? $view : "SS"}]
+read_db $final/6_final.odb
+source scripts/read_libs.tcl
+read_corner_libs $corner
+
+# constraints
+# Liberty views are written without the port drivers, which the timing
+# model would otherwise count into every arc. The SDC views keep them.
+set mode [expr {$view in {SS FF} ? "func" : $view}]
+if {$view in {SS FF}} {
+  rename ::set_driving_cell ""
+  proc ::set_driving_cell {args} {}
+}
+set ::clock_tree_built 1
+read_sdc constraints/$mode.sdc
+set_propagated_clock [all_clocks]
+read_spef $final/6_final.spef
+
+if {$view ni {SS FF}} {
+  write_sdc -no_timestamp $views/mmse_slot_$mode.sdc
+  exit
+}
+
+# timing model
+write_timing_model -library_name mmse_slot_$corner -cell_name mmse_slot $views/mmse_slot_$corner.lib
+if {$corner ne "SS"} {
+  exit
+}
+
+# abstract, netlist and parasitics
+write_abstract_lef -bloat_occupied_layers $views/mmse_slot.lef
+file copy -force $final/6_final.v $views/mmse_slot.v
+file copy -force $final/6_final.spef $views/mmse_slot.spef
+file copy -force $final/6_final.gds $views/mmse_slot.gds
+
+# pin order
+# One line a port, by edge and then along it: west and east from north to
+# south, north from west to east. The supplies are the M9 straps over the
+# core, listed as top.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set pins {}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    set box [$bpin getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set layer [[lindex [$bpin getBoxes] 0] getTechLayer]
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      set edge top
+      set key $x
+    } elseif {[$box xMin] <= [$die xMin]} {
+      set edge west
+      set key [expr {-$y}]
+    } elseif {[$box xMax] >= [$die xMax]} {
+      set edge east
+      set key [expr {-$y}]
+    } elseif {[$box yMax] >= [$die yMax]} {
+      set edge north
+      set key $x
+    } else {
+      set edge south
+      set key $x
+    }
+    lappend pins [list $edge $key [$bterm getName] [string tolower [$bterm getIoType]] [$layer getName] $x $y]
+  }
+}
+set out [open $views/mmse_slot_pins.txt w]
+puts $out "# port direction edge layer x_um y_um"
+foreach edge {north west east south top} {
+  foreach pin [lsort -real -index 1 [lsearch -all -inline -index 0 $pins $edge]] {
+    lassign $pin edge key name direction layer x y
+    puts $out [format "%s %s %s %s %.3f %.3f" $name $direction $edge $layer $x $y]
+  }
+}
+close $out
