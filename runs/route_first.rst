@@ -39,18 +39,19 @@ Timing after extraction, each mode in a session of its own:
      - func
      - -10.6
      - -29.7
-     - +9.2
+     - +3.3
    * - detailed route
      - shift
      - +723.0
      - 0
-     - +15.1
+     - +15.0
 
 The run left 90,218 cells (11,684 um²); the tree and repair added about 10,300
 cells to the placed 79,900. The remaining setup misses are lane paths of the
 kind that placement already showed within 20 ps of the period.
 
-The scripted ECO stage (``flow/scripts/eco.tcl``, not yet committed) stopped on
-its first try with ``eco: some nets are not routed``, so the last 10.6 ps were
-not repaired. Not run on this database: fill, GDS, SPEF at FF, the hand-off
-views and any check of ``signoff``.
+The first try of the ECO stage stopped with ``eco: some nets are not routed``.
+Its final form swaps four cells to SLVT without rerouting, and the run then met
+setup by 0.2 ps and hold by 1.7 ps (runs/route_first_pass.rst and the rows
+route_eco and route_final of runs/runs.csv). Not run on this database: any check
+of ``signoff``, DRC and LVS of the GDS.

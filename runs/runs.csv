@@ -10,7 +10,6 @@ place_free_b,df3394f,place,-43.4,-5085.4,,,,12072.8,79685,scan_en free without a
 place_bound_c,df3394f,place,-27.3,-5498.9,,,,12110.9,78731,scan_en free with a 909 ps bound; no fanout limit; tree 18 levels
 place_bound_d,df3394f,place,-5.1,-44.1,,,,12061.3,79575,scan_en free with a 909 ps bound; fanout limit 20 (kept); tree 9 levels
 place_main,be45242,place,-3.6,-24.6,,,,12064.4,79882,flow and RTL of be45242; stall +348.1 ps; broadcast +514.4 ps; utilization 56.6%; SLVT 0.3%; 10 min from synthesis
-route_first,b3a6d98,detail_route,-10.6,-29.7,9.2,0,0,11683.8,90218,placed netlist of 0e57dda; func SS setup and FF hold; shift setup +723.0 ps hold +15.1 ps; router violations 0; ECO not applied
 route_cts_scenes,b3a6d98,cts,-293.4,-70815.1,-217.0,,,,,func and shift as scenes of one session; port delays lost their reference pin; stopped before repair
 route_cts,b3a6d98,cts,-12.0,-446.5,4.1,,,11625.1,89676,func alone; placement estimate; 2017 hold buffers; shift setup +715.9 hold +8.9
 route_global,b3a6d98,global_route,-8.4,-353.1,9.6,0,,11683.8,90218,M2 held back 45%; shift hold +15.5

@@ -31,8 +31,8 @@ routed, and no whole sign-off run has been made.
 | Utilization at placement | 56% starting | 56.6% | `place_main` |
 | SLVT share | at most 28% | 0.3% | `place_main` |
 | Flops behind clock gates | at least 85% | 98.96% | `scripts/check_gating.tcl` in `make check` on commit 9ca0de2 |
-| core_clk setup at SS and hold at FF, func, after detailed routing | >= 0 | setup -10.6 ps (TNS -29.7 ps), hold +9.2 ps, router violations 0, no global-route overflow | `route_first` (runs/route_first.rst), an older netlist |
-| Shift mode after detailed routing | >= 0 | setup +723.0 ps, hold +15.1 ps | `route_first` |
+| core_clk setup at SS and hold at FF, func, routed and after the ECO | >= 0 | setup +0.2 ps, hold +1.7 ps, router violations 0, no global-route overflow | `route_final` (runs/route_first_pass.rst), an older placed netlist, timed by the flow, not by `signoff` |
+| Shift mode, routed | >= 0 | setup +723.0 ps, hold +15.0 ps | `route_final` |
 | Hold at FF, both modes, on the current netlist | >= 0 | not measured on a built tree; -13.8 ps with ideal clocks at placement | `place_main` |
 | Static IR drop | within 3% per rail | not measured | |
 | DRC, LVS, antennas | clean | not run (no GDS yet) | |
