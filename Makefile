@@ -14,13 +14,25 @@ SCRIPTS ?= $(CURDIR)/flow/scripts
 SYNTH := $(BUILD_DIR)/synth
 FLOORPLAN := $(BUILD_DIR)/floorplan
 PLACE := $(BUILD_DIR)/place
+CTS := $(BUILD_DIR)/cts
+ROUTE := $(BUILD_DIR)/route
+ECO := $(BUILD_DIR)/eco
+FINAL := $(BUILD_DIR)/final
+VIEWS := $(FINAL)/views
 SETUP := $(SCRIPTS)/setup.tcl
+MODES := func shift
+CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 
-.PHONY: synth floorplan place picture check FORCE
+.PHONY: synth floorplan place cts route eco final views signoff picture route_picture check FORCE
 
 synth: $(SYNTH)/1_synth.v
 floorplan: $(FLOORPLAN)/2_floorplan.odb
 place: $(PLACE)/3_place.odb $(PLACE)/summary.txt $(PLACE)/placed.png
+cts: $(CTS)/4_cts.odb $(foreach m,$(MODES),$(CTS)/reports/cts_timing_$(m).txt)
+route: $(ROUTE)/5_route.odb $(foreach s,global_route detail_route,$(foreach m,$(MODES),$(ROUTE)/reports/$(s)_timing_$(m).txt))
+eco: $(ECO)/5_eco.odb $(foreach m,$(MODES),$(ECO)/reports/eco_timing_$(m).txt)
+final: $(FINAL)/6_final.gds $(foreach m,$(MODES),$(FINAL)/reports/final_timing_$(m).txt) $(FINAL)/routed.png
+views: $(VIEWS)/mmse_slot_SS.lib $(VIEWS)/mmse_slot_FF.lib $(foreach m,$(MODES),$(VIEWS)/mmse_slot_$(m).sdc)
 
 # A stage reruns when the content of its inputs changes, not their dates.
 # Each stage keeps a list of its inputs' hashes, rewritten only when one of
@@ -102,6 +114,80 @@ $(PLACE)/detail_place.sha256: $(PLACE)/3_3_resize.odb $(SCRIPTS)/detail_place.tc
 $(PLACE)/3_place.odb: $(PLACE)/detail_place.sha256
 	$(call stage,detail_place)
 
+# clock tree, routing, ECO and final
+# Each stage reads the database of the one before and writes its own.
+$(CTS)/cts.sha256: $(PLACE)/3_place.odb $(SDC_FILE) $(CONSTRAINTS) $(SCRIPTS)/cts.tcl \
+  $(SCRIPTS)/scan_enable.tcl $(SETUP) FORCE
+	$(stamp)
+$(CTS)/4_cts.odb: $(CTS)/cts.sha256
+	$(call stage,cts)
+
+$(ROUTE)/global_route.sha256: $(CTS)/4_cts.odb $(SDC_FILE) $(CONSTRAINTS) $(SCRIPTS)/global_route.tcl \
+  $(SCRIPTS)/scan_enable.tcl $(SETUP) FORCE
+	$(stamp)
+$(ROUTE)/5_1_global_route.odb: $(ROUTE)/global_route.sha256
+	$(call stage,global_route)
+
+$(ROUTE)/detail_route.sha256: $(ROUTE)/5_1_global_route.odb $(SCRIPTS)/detail_route.tcl $(SETUP) FORCE
+	$(stamp)
+$(ROUTE)/5_route.odb: $(ROUTE)/detail_route.sha256
+	$(call stage,detail_route)
+
+$(ECO)/eco.sha256: $(ROUTE)/5_route.odb $(SDC_FILE) $(CONSTRAINTS) $(SCRIPTS)/eco.tcl \
+  $(SCRIPTS)/scan_enable.tcl $(SETUP) FORCE
+	$(stamp)
+$(ECO)/5_eco.odb: $(ECO)/eco.sha256
+	$(call stage,eco)
+
+# final writes the database, DEF, netlist, SPEF and GDS together
+$(FINAL)/final.sha256: $(ECO)/5_eco.odb $(SCRIPTS)/final.tcl $(SETUP) FORCE
+	$(stamp)
+$(FINAL)/6_final.gds: $(FINAL)/final.sha256
+	$(call stage,final)
+$(FINAL)/6_final.odb $(FINAL)/6_final.v $(FINAL)/6_final.spef: $(FINAL)/6_final.gds
+
+# timing read-out of a stage in one mode, one session each: stage, database
+define timing_rule
+$(dir $(2))reports/$(1)_timing_$(3).sha256: $(2) constraints/$(3).sdc $(CONSTRAINTS) \
+  $(SCRIPTS)/report_timing.tcl $(SETUP) FORCE
+	$$(stamp)
+$(dir $(2))reports/$(1)_timing_$(3).txt: $(dir $(2))reports/$(1)_timing_$(3).sha256
+	@cd $(CURDIR) && STAGE=$(1) MODE=$(3) $(OPENROAD) $(SCRIPTS)/report_timing.tcl \
+	  > $$(@D)/$(1)_timing_$(3).log 2>&1 || { tail -n 30 $$(@D)/$(1)_timing_$(3).log; exit 1; }
+	@cat $$@
+endef
+$(foreach m,$(MODES),$(eval $(call timing_rule,cts,$(CTS)/4_cts.odb,$(m))))
+$(foreach m,$(MODES),$(eval $(call timing_rule,global_route,$(ROUTE)/5_1_global_route.odb,$(m))))
+$(foreach m,$(MODES),$(eval $(call timing_rule,detail_route,$(ROUTE)/5_route.odb,$(m))))
+$(foreach m,$(MODES),$(eval $(call timing_rule,eco,$(ECO)/5_eco.odb,$(m))))
+$(foreach m,$(MODES),$(eval $(call timing_rule,final,$(FINAL)/6_final.odb,$(m))))
+
+# hand-off views, one session each: SS and FF Liberty, the SDC of each mode
+define view_rule
+$(VIEWS)/$(1).sha256: $(FINAL)/6_final.gds $(CONSTRAINTS) $(SCRIPTS)/views.tcl scripts/read_libs.tcl FORCE
+	$$(stamp)
+$(VIEWS)/$(2): $(VIEWS)/$(1).sha256
+	@cd $(CURDIR) && VIEW=$(1) $(OPENROAD) $(SCRIPTS)/views.tcl > $(VIEWS)/views_$(1).log 2>&1 \
+	  || { tail -n 30 $(VIEWS)/views_$(1).log; exit 1; }
+	@test -s $$@ && echo "views: $(2)"
+endef
+$(eval $(call view_rule,SS,mmse_slot_SS.lib))
+$(eval $(call view_rule,FF,mmse_slot_FF.lib))
+$(foreach m,$(MODES),$(eval $(call view_rule,$(m),mmse_slot_$(m).sdc)))
+
+$(FINAL)/picture.sha256: $(FINAL)/6_final.gds $(SCRIPTS)/picture.tcl FORCE
+	$(stamp)
+$(FINAL)/routed.png: $(FINAL)/picture.sha256
+	@echo "picture: $(@F)"
+	@ODB=$(FINAL)/6_final.odb PNG=$@ QT_QPA_PLATFORM=offscreen openroad -gui -no_splash $(SCRIPTS)/picture.tcl \
+	  > $(FINAL)/picture.log 2>&1 || { tail -n 30 $(FINAL)/picture.log; exit 1; }
+	@test -s $@
+
+# doc/images/routed.png is the routed picture in four colours, committed
+route_picture: $(FINAL)/routed.png
+	@mkdir -p doc/images
+	pngquant --force --output doc/images/routed.png 4 $<
+
 # placement reports and picture
 $(PLACE)/report_place.sha256: $(PLACE)/3_place.odb $(SDC_FILE) $(wildcard constraints/*.sdc) \
   $(SCRIPTS)/report_place.tcl $(SETUP) FORCE
@@ -168,3 +254,56 @@ check-gating: $(PLACE)/3_place.odb
 
 check-vt: $(PLACE)/3_place.odb
 	ODB=$(PLACE)/3_place.odb $(OPENROAD) scripts/check_vt.tcl
+
+# Sign-off: the layout rebuilt to GDS and its views, the signoff command
+# whole, then the project's own checks on the final database. Every check
+# runs, and the tally decides.
+SIGNOFF_CHECKS := signoff_run final_floorplan final_vt final_gating critical clock_tree scan_shift four_state
+FINAL_FILES := $(FINAL)/6_final.odb $(FINAL)/6_final.spef $(FINAL)/6_final.v
+
+signoff: final views
+	@passed=0; failed=0; \
+	for name in $(SIGNOFF_CHECKS); do \
+	  echo "== $$name"; \
+	  if $(MAKE) --no-print-directory check-$$name; then \
+	    passed=$$((passed + 1)); echo "PASS $$name"; \
+	  else \
+	    failed=$$((failed + 1)); echo "FAIL $$name"; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+.PHONY: $(addprefix check-,$(SIGNOFF_CHECKS))
+
+check-signoff_run: $(FINAL_FILES)
+	signoff run signoff/$(DESIGN).toml
+
+check-final_floorplan: $(FINAL_FILES)
+	PLACED_ODB=$(FINAL)/6_final.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+check-final_vt: $(FINAL_FILES)
+	ODB=$(FINAL)/6_final.odb $(OPENROAD) scripts/check_vt.tcl
+
+check-final_gating: $(FINAL_FILES)
+	ODB=$(FINAL)/6_final.odb $(OPENROAD) scripts/check_gating.tcl
+
+# stall and broadcast paths, and the clock tree, in each mode at SS and FF
+check-critical: $(FINAL_FILES)
+	@status=0; \
+	for mode in $(MODES); do for corner in SS FF; do \
+	  ODB=$(FINAL)/6_final.odb SDC=constraints/$$mode.sdc CORNER=$$corner SPEF=$(FINAL)/6_final.spef \
+	    $(OPENROAD) scripts/report_critical.tcl | grep -E '^(report_critical|stall|broadcast) ' || status=1; \
+	done; done; \
+	exit $$status
+
+check-clock_tree: $(FINAL_FILES)
+	@status=0; \
+	for mode in $(MODES); do for corner in SS FF; do \
+	  ODB=$(FINAL)/6_final.odb SDC=constraints/$$mode.sdc CORNER=$$corner SPEF=$(FINAL)/6_final.spef \
+	    $(OPENROAD) scripts/check_clock_tree.tcl | grep -E '^(check_clock_tree|clock) ' || status=1; \
+	done; done; \
+	exit $$status
+
+check-scan_shift: $(FINAL_FILES)
+	scripts/scan_shift.sh $(FINAL)/6_final.v $(BUILD_DIR)/checks/scan_final

@@ -1,6 +1,8 @@
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] scan_enable.tcl]
 read_db $build_dir/place/3_place.odb
 read_sdc $::env(SDC_FILE)
+free_scan_enable
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal M2-M7 -clock M5-M7
@@ -113,6 +115,7 @@ write_db $build_dir/cts/4_1_tree.odb
 # from the registers' mean clock arrival.
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
+free_scan_enable
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew
@@ -121,14 +124,16 @@ report_worst_slack -min
 report_tns
 
 # repair
-# Setup is repaired at SS and hold at FF. Hold keeps 10 ps in hand for the
-# difference between estimated and extracted wires. Shift adds no path of
-# its own: its scan paths are timed in func too, where scan_en is free.
+# Setup is repaired at SS and hold at FF. Hold keeps 15 ps in hand for the
+# difference between estimated and extracted wires: the first pass to GDS
+# lost 6 ps of hold from global route to detailed route. Shift adds no path
+# of its own: the flow leaves scan_en free (free_scan_enable), so the scan
+# paths into the SI pins are timed and repaired together with function.
 repair_design
 estimate_parasitics -placement
 repair_timing -setup -skip_last_gasp
 estimate_parasitics -placement
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 15
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -1,7 +1,9 @@
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] scan_enable.tcl]
 read_db $build_dir/route/5_route.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
+free_scan_enable
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells

@@ -1,7 +1,9 @@
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] scan_enable.tcl]
 read_db $build_dir/cts/4_cts.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
+free_scan_enable
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
@@ -32,7 +34,7 @@ global_route -end_incremental -congestion_report_file $reports/congestion_repair
 estimate_parasitics -global_routing
 repair_timing -setup -skip_last_gasp
 estimate_parasitics -global_routing
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 15
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt

@@ -1,4 +1,7 @@
-read_db $::env(BUILD_DIR)/place/3_place.odb
+# ODB and PNG name the database and the picture; by default the placement's.
+set odb [expr {[info exists ::env(ODB)] ? $::env(ODB) : "$::env(BUILD_DIR)/place/3_place.odb"}]
+set png [expr {[info exists ::env(PNG)] ? $::env(PNG) : "$::env(BUILD_DIR)/place/placed.png"}]
+read_db $odb
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -12,5 +15,5 @@ gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Misc/Instances/Names" visible false
 gui::set_display_controls "Misc/Instances/Pins" visible false
 save_image -area [list 0 0 [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]] \
-  -resolution 0.24 $::env(BUILD_DIR)/place/placed.png
+  -resolution 0.24 $png
 exit
