@@ -40,16 +40,15 @@ modes = ["func"]
 reason = "raw resets, asynchronous at the pins, each into the two-flop reset synchronizer of its own clock"
 
 [[crossing]]
-scheme = "reset"
-from = ["core_rst_n", "apb_rst_n"]
-modes = ["shift"]
-reason = "the tester holds both resets inactive while shifting, and each still reaches only its reset synchronizer"
-
-[[crossing]]
 scheme = "static"
 from = ["scan_en"]
 modes = ["func"]
 reason = "scan_en is held low in function and changes only while the clocks are stopped"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are 32-bit words on byte addresses, so the two low address bits are ignored"
 
 [[inserted]]
 hold = { scan_en = 0 }

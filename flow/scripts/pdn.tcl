@@ -9,17 +9,19 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # core grid
 # M1 and M2 follow the rows, and M5/M6 carry them at the platform's 5.4 um
-# pitch. The mesh above is at 21.6 um, with VDD and VSS 10.8 um apart. M6
-# and M8 both run horizontally, so short M7 straps under every M9 strap join
-# them, taking 5% of the M7 tracks. The chip connects on the M9 straps.
+# pitch. The mesh above is at 10.8 um, with VDD and VSS 5.4 um apart. At
+# 21.6 um the cells and bank beside the east edge lay 21 um from the nearest
+# VDD strap and dropped 3.6%. M6 and M8 both run horizontally, so M7 straps
+# under every M9 strap join them, taking 10% of the M7 tracks. The chip
+# connects on the M9 straps.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 10.256 -pitch 21.6 -offset 5.928
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 5.4
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 5.4
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.688
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.16
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.16
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
