@@ -16,3 +16,4 @@ route_global,b3a6d98,global_route,-8.4,-353.1,9.6,0,,11683.8,90218,M2 held back 
 route_detail,b3a6d98,detail_route,-10.6,-29.7,3.3,0,0,11683.8,90218,extracted; 95 min and 22.6 GB on 6 threads; 7 endpoints in lane 0 update to VRF
 route_eco,a198c03,eco,0.2,0.0,1.7,0,0,11683.8,90218,4 cells LVT to SLVT by swapMaster; no net routed again
 route_final,a198c03,final,0.2,0.0,1.7,0,0,11683.8,90218,filled; GDS streamed; stall +119 ps and broadcast +446 ps at SS; shift hold +15.0
+signoff_first_layout,a198c03,signoff,0.2,,1.7,0,0,11683.8,90218,layout decks timing groups of signoff on route_final; VDD drop 3.61%; 38 SE slew misses; rest passed
