@@ -277,7 +277,7 @@ signoff: final views
 .PHONY: $(addprefix check-,$(SIGNOFF_CHECKS))
 
 check-signoff_run: $(FINAL_FILES)
-	signoff run signoff/$(DESIGN).toml
+	signoff run signoff/$(DESIGN).toml -D build=$(BUILD_DIR)
 
 check-final_floorplan: $(FINAL_FILES)
 	PLACED_ODB=$(FINAL)/6_final.odb $(OPENROAD) scripts/check_floorplan.tcl

@@ -2,10 +2,14 @@ include = "signoff/mmse_slot.limits.toml"
 design = "design.json"
 patience = 3
 
+# the flow's build folder; another with -D build=FOLDER
+[vars]
+build = "build/mmse_slot"
+
 [files]
-synth = "build/mmse_slot/synth/1_synth.v"
-odb = "build/mmse_slot/place/3_place.odb"
-gds = "build/mmse_slot/final/6_final.gds"
+synth = "$build/synth/1_synth.v"
+odb = "$build/final/6_final.odb"
+gds = "$build/final/6_final.gds"
 
 [[macro]]
 name = "fakeram7_256x32"
