@@ -54,6 +54,11 @@ what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]"]
 reason = "registers are 32-bit words on byte addresses, so the two low address bits are ignored"
 
+[[coverage.exclude]]
+module = "mmse_seq"
+text = ["if (counter < 16) begin"]
+reason = "the diagonal phase lasts exactly 16 cycles at four and at two lanes, because every reciprocal is ready before its row is swept, so each cycle of the phase reads a diagonal"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
