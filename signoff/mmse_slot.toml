@@ -59,6 +59,11 @@ module = "mmse_seq"
 text = ["if (counter < 16) begin"]
 reason = "the diagonal phase lasts exactly 16 cycles at four and at two lanes, because every reciprocal is ready before its row is swept, so each cycle of the phase reads a diagonal"
 
+[[coverage.exclude]]
+module = "mmse_lane"
+text = ["one_hot_s1 = half_s1", "one_hot_s3 = half_s3", "one_hot_s5 = half_s5"]
+reason = "the half select is constant 0 with the four lanes that are built, since each lane then owns a whole VRF slice; only a two-lane build selects the upper half"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
