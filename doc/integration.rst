@@ -50,8 +50,9 @@ must be held low for at least 8 apb_clk cycles with both clocks running.
 Power
 -----
 
-The power pins are on M9. The slot's own grid runs M1 and M2 followpins, M5
-and M6 straps and an M8/M9 mesh. The chip's IR-drop budget of 3% is shared
+The power pins are the M9 straps, VDD and VSS alternating every 5.4 um across
+the core. The slot's own grid runs M1 and M2 followpins, M5 and M6 straps at
+5.4 um and an M7 to M9 mesh at 10.8 um. The chip's IR-drop budget of 3% is shared
 between the levels, since their drops add, so the top must hold its own share
 to 3% less the slot's figure given in the run records.
 
@@ -70,6 +71,6 @@ Views
 
 The hand-off views are the GDS, the LEF abstract, Liberty at SS and FF (each
 written with one corner loaded and without a driving cell on the ports), the
-final netlist, SPEF, the SDC of each mode and the pin order. Until the slot is
-routed, none of them exists, and the Liberty, LEF and SDC that the top would use
-are not yet delivered.
+final netlist, SPEF, the SDC of each mode and the pin order. ``make views``
+writes them to ``build/mmse_slot/final/views``. They are built, not
+committed, and they are views of a layout that is not yet signed off.

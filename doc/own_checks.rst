@@ -60,6 +60,14 @@ Checks
 Runs
 ----
 
+``make signoff`` runs them all on the final database after the signoff
+command itself: the floorplan, Vt and gating checks, ``report_critical.tcl``
+and ``check_clock_tree.tcl`` in func and shift at SS and FF with the final
+SPEF, the scan shift on the final netlist, and the four-state simulation.
+Each is counted as passed or failed, and the target fails if any of them
+does. ``make check`` runs the floorplan, Vt and gating checks on the placed
+database.
+
 The Tcl scripts run in OpenROAD, for example::
 
     ODB=build/mmse_slot/place/3_place.odb SDC=constraints/func.sdc CORNER=SS \
