@@ -17,3 +17,5 @@ route_detail,b3a6d98,detail_route,-10.6,-29.7,3.3,0,0,11683.8,90218,extracted; 9
 route_eco,a198c03,eco,0.2,0.0,1.7,0,0,11683.8,90218,4 cells LVT to SLVT by swapMaster; no net routed again
 route_final,a198c03,final,0.2,0.0,1.7,0,0,11683.8,90218,filled; GDS streamed; stall +119 ps and broadcast +446 ps at SS; shift hold +15.0
 signoff_first_layout,a198c03,signoff,0.2,,1.7,0,0,11683.8,90218,layout decks timing groups of signoff on route_final; VDD drop 3.61%; 38 SE slew misses; rest passed
+pass2_cts,0aa5149,cts,-4.9,-140.4,12.3,,,11703.8,91083,scan_en free and a false path in repair; hold margin 15 ps; 8660 hold buffers (SI paths now timed); shift hold +16.0
+pass2_global,0aa5149,global_route,-2.3,-14.8,14.6,0,,11754.5,91634,no overflow (M2 50.4%); 138 more hold buffers; shift hold +16.1; stopped in detailed route for the 10.8 um mesh
