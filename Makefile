@@ -293,7 +293,7 @@ check-critical: $(FINAL_FILES)
 	@status=0; \
 	for mode in $(MODES); do for corner in SS FF; do \
 	  ODB=$(FINAL)/6_final.odb SDC=constraints/$$mode.sdc CORNER=$$corner SPEF=$(FINAL)/6_final.spef \
-	    $(OPENROAD) scripts/report_critical.tcl | grep -E '^(report_critical|stall|broadcast) ' || status=1; \
+	    $(OPENROAD) scripts/report_critical.tcl | grep -E '^(report_critical:|stall |broadcast )' || status=1; \
 	done; done; \
 	exit $$status
 
@@ -301,7 +301,7 @@ check-clock_tree: $(FINAL_FILES)
 	@status=0; \
 	for mode in $(MODES); do for corner in SS FF; do \
 	  ODB=$(FINAL)/6_final.odb SDC=constraints/$$mode.sdc CORNER=$$corner SPEF=$(FINAL)/6_final.spef \
-	    $(OPENROAD) scripts/check_clock_tree.tcl | grep -E '^(check_clock_tree|clock) ' || status=1; \
+	    $(OPENROAD) scripts/check_clock_tree.tcl | grep -E '^(check_clock_tree:|clock )' || status=1; \
 	done; done; \
 	exit $$status
 

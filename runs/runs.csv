@@ -19,3 +19,10 @@ route_final,a198c03,final,0.2,0.0,1.7,0,0,11683.8,90218,filled; GDS streamed; st
 signoff_first_layout,a198c03,signoff,0.2,,1.7,0,0,11683.8,90218,layout decks timing groups of signoff on route_final; VDD drop 3.61%; 38 SE slew misses; rest passed
 pass2_cts,0aa5149,cts,-4.9,-140.4,12.3,,,11703.8,91083,scan_en free and a false path in repair; hold margin 15 ps; 8660 hold buffers (SI paths now timed); shift hold +16.0
 pass2_global,0aa5149,global_route,-2.3,-14.8,14.6,0,,11754.5,91634,no overflow (M2 50.4%); 138 more hold buffers; shift hold +16.1; stopped in detailed route for the 10.8 um mesh
+pass3_cts,1e6bc17,cts,-4.9,-140.4,12.3,,,11703.8,91083,10.8 um mesh; same figures as pass2_cts
+pass3_global,1e6bc17,global_route,-1.7,-21.0,14.9,0,,11755.8,91651,no overflow; 115 more hold buffers; shift hold +16.1
+pass3_detail,1e6bc17,detail_route,3.2,0.0,7.1,0,0,11755.8,91651,extracted; 68 min and 27.7 GB peak on 10 threads; shift hold +15.2
+pass3_final,1e6bc17,final,3.2,0.0,7.1,0,0,11755.8,91651,ECO found nothing to fix; filled; GDS and views written
+signoff_pass3,b80bf57,signoff,3.2,,7.1,0,0,11755.8,91651,whole signoff run: FAIL; open clocks (4 pins 87-95 ps at TT) and rtl (167 registers); IR 1.19%; power 58.3 mW
+eco_clock_slew,3b4c3e3,eco,,,,,,,,4 clock buffers for 10 pins; detailed route stopped with DRT-1231 after 35 min; not kept
+synth_nofsm,3b4c3e3,synth,,,,,,,,rtl check on a synthesis with -nofsm: 92 registers unproved against 167; all in the reciprocal

@@ -63,10 +63,16 @@ set aspect [expr {$die_width / $die_height}]
 verdict outline [expr {abs($aspect - 1.3) <= 0.02 && [$die xMin] == 0 && [$die yMin] == 0}] \
   [format "die %.3f x %.3f um, %.3f:1" $die_width $die_height $aspect]
 
+# Fill and decap take every free site of a finished layout, so they are
+# left out of the count.
 set used 0.0
 set core_area [expr {[microns $block [$core dx]] * [microns $block [$core dy]]}]
 foreach inst [$block getInsts] {
-  set used [expr {$used + [master_area $block [$inst getMaster]]}]
+  set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER" || [string match -nocase *DECAP* [$master getName]]} {
+    continue
+  }
+  set used [expr {$used + [master_area $block $master]}]
 }
 set placed [expr {100 * $used / $core_area}]
 verdict utilization_placed [expr {$placed <= 70}] [format "%.1f%% with taps and repair, limit 70" $placed]

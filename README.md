@@ -10,33 +10,56 @@ lanes, a reduction tree, a vector register file, a scalar unit for the
 reciprocal and step sizes, and four fakeram7_256x32 banks holding three problems
 make up the slot. The chip places twelve of them.
 
-![placed slot](doc/images/placed.png)
+![routed slot](doc/images/routed.png)
 
-The picture is the placed database (before clock tree and routing), with the
-banks in the four corners and the lanes between them.
+The picture is the routed layout of run `pass3`, with the banks in the four
+corners and the lanes between them.
 
 ## State
 
-Placement figures are from the run `place_main` (runs/runs.csv) on commit be45242, and bench figures from commit 947fa59; neither part has changed since. The design is
-**not signed off**: the current netlist is placed, one earlier netlist has been
-routed, and no whole sign-off run has been made.
+The slot has been routed to GDS and judged by one whole sign-off run. It is
+**not signed off**: the verdict was SIGNOFF FAIL, and after the rows of
+`signoff/pending` are taken into account two checks stay open, `clocks` and
+`rtl`. Layout figures come from run `pass3`, built by `make` with the flow of
+commit b80bf57 (unchanged since 1e6bc17), and sign-off figures from the whole
+`signoff run` on that layout, on commit b80bf57 (runs/route_second_pass.rst).
+Bench figures are from the same run.
+
+The RTL is ready to freeze as of commit b80bf57 (last RTL change 947fa59). The
+bench, gate-level simulation of the final netlist, the equivalence of the
+final and synthesized netlists and the mutants all pass. The open `rtl` check
+comes from synthesis, which recodes a state machine and replaces registers
+whose input is constant. The RTL itself needs no change (runs/signoff_rtl_proof.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| core_clk setup at SS, func, after placement | 909 ps, WNS >= 0 | WNS -3.6 ps, TNS -24.6 ps (ideal clocks, placement wires) | `place_main` |
-| Stall paths, setup at SS after placement | >= 0, no exception | +348.1 ps (151 gate enables) | `place_main` |
-| Broadcast paths (step register to lanes), setup at SS after placement | >= 0, no exception | +514.4 ps (136 endpoints) | `place_main` |
-| Cycles per four-iteration CG problem | at most 600 | 454 | `signoff --only bench`, run `test=workload` |
-| Cells (placed, standard cells) | about 50,000 planned; 150,000 allowed | 79,882 | `place_main` |
-| Utilization at placement | 56% starting | 56.6% | `place_main` |
-| SLVT share | at most 28% | 0.3% | `place_main` |
-| Flops behind clock gates | at least 85% | 98.96% | `scripts/check_gating.tcl` in `make check` on commit 9ca0de2 |
-| core_clk setup at SS and hold at FF, func, routed and after the ECO | >= 0 | setup +0.2 ps, hold +1.7 ps, router violations 0, no global-route overflow | `route_final` (runs/route_first_pass.rst), an older placed netlist, timed by the flow, not by `signoff` |
-| Shift mode, routed | >= 0 | setup +723.0 ps, hold +15.0 ps | `route_final` |
-| Hold at FF, both modes, on the current netlist | >= 0 | not measured on a built tree; -13.8 ps with ideal clocks at placement | `place_main` |
-| Static IR drop | within 3% per rail | not measured | |
-| DRC, LVS, antennas | clean | not run (no GDS yet) | |
-| Bench, coverage, mutants | pass | pass: 12 runs; lines 100%, branches 98.9%; mutants 28 of 30 and 20 of 20 | `signoff run --only lock,design,bench,coverage,mutants` |
+| core_clk setup, func, SS | slack >= 0 at 909 ps | +3.2 ps | `pass3`, sign-off |
+| Hold, func and shift, FF | slack >= 0 | +7.1 ps (into an SI pin) | `pass3`, sign-off |
+| Shift setup, SS | slack >= 0 at 5 ns | +732.4 ps | `pass3`, sign-off |
+| Stall paths, setup and hold | >= 0, no exception | setup +158 ps at SS, hold +112 ps at FF (func) | `pass3`, `report_critical.tcl` |
+| Broadcast paths, setup and hold | >= 0, no exception | setup +440 ps at SS, hold +58 ps at FF (func) | `pass3`, `report_critical.tcl` |
+| Clock pin slew at TT | at most 60 ps | **95.0 ps, 4 of 8,961 pins over (not met)** | `pass3`, sign-off |
+| Port register skew, core_clk | within 5% of the period or 30 ps | 26.1 ps at SS | `pass3`, sign-off |
+| Clock insertion and skew, core_clk | | mean 306 ps at SS, skew 93.7 ps | `pass3`, sign-off |
+| Static IR drop | at most 3% | VDD 1.19%, VSS 1.16% | `pass3`, sign-off |
+| Power on the workload, TT | | 58.3 mW, 28.4 mW of it in the banks | `pass3`, sign-off |
+| DRC, LVS, routing, antennas | clean | clean (DRC on 51 of 252 windows; no antenna rules in the kit; LVS traced, no device deck) | `pass3`, sign-off |
+| Final netlist against the RTL | proved | **167 of 9,032 registers unproved (not met)** | `pass3`, sign-off |
+| Cycles per four-iteration CG problem | at most 600 | 454 | sign-off `bench`, run `test=workload` |
+| Cells | 100,000 planned, 150,000 allowed | 78,920 synthesized, 91,651 placed after routing | `pass3` |
+| Utilization | 56% at the floorplan, at most 70% placed | 55.7% and 62.2% | `pass3`, `check_floorplan.tcl` |
+| Outline | 1.3:1 | 171.504 x 131.760 um, 1.302:1 | `pass3`, `check_floorplan.tcl` |
+| SLVT share | at most 28% | 2.62% | `pass3`, `check_vt.tcl` |
+| Flops behind clock gates | at least 85% | 98.96% | `pass3`, `check_gating.tcl` |
+| Scan | 8 chains, none broken | 8 chains, 8,961 flops, shift passes | `pass3`, `scan_shift.sh` |
+| Bench, coverage, mutants | pass; 90% lines and branches | pass: lines 100%, branches 100% (8 points excluded with reasons), mutants 28 of 30 and 20 of 20 | `pass3`, sign-off |
+
+The hold margin went into an SI pin, as most hold repair does here: with the
+scan paths timed, the tree stage added 8,660 hold buffers. The four clock
+pins over the slew limit hang directly on an upper-level wire of the
+register tree, 45 to 90 um from its buffer. A scripted ECO that gave them
+buffers of their own stopped in detailed route (DRT-1231), so the fix goes
+into the clock tree stage of the next pass.
 
 LANES is 4. Two lanes give 52,554 cells against 79,397 at synthesis, but 754
 cycles per problem against the limit of 600 (runs/synth_lanes.rst).
@@ -48,12 +71,9 @@ moves no count step by the trace worked by hand, but the proof did not finish.
 
 Closed: the specification and interface description, the reference model and
 its vectors, the full RTL, the top-level testbench with mutants and coverage,
-the constraints of both modes, and the flow from synthesis through detailed
-placement with scan stitched. Open: the clock tree and routing stages
-(flow/scripts/cts.tcl, global_route.tcl, detail_route.tcl) have routed one
-earlier placed database cleanly in the router's view (runs/route_first.rst), but
-they are not yet in the Makefile, and the final stage, GDS, ECO stage, hand-off
-views and the whole sign-off run are still to come. Each miss is listed in `signoff/pending`.
+the constraints of both modes, the flow from synthesis to GDS and hand-off
+views with `make`, and a whole sign-off run. Open: the clock pin slew and the
+RTL proof above, each in `signoff/pending` with its figure.
 
 ## Tools
 
@@ -66,12 +86,14 @@ Verilog, KLayout and Python 3.
 
     make check        # the test command that CI runs
     make place        # synthesis, floorplan, pins, banks, power grid, scan, placement
-    signoff run signoff/mmse_slot.toml --only lock,design,bench,coverage,mutants
+    make final views  # clock tree, routing, ECO, fill and GDS, hand-off views
+    make signoff      # the above, then signoff run whole and the own checks
 
 `make check` runs the design and bench checks of `signoff`, the mutants, the
 unit benches, the four-state simulation, the flow through placement, `signoff
 run --early` on the placed database, and the floorplan, clock gating and Vt
-checks. Build results go to `build/`.
+checks. `make signoff NUM_CORES=10` takes about two and a half hours and
+28 GB, most of it in detailed route and the sign-off run. Build results go to `build/`.
 
 ## Layout of the repository
 
