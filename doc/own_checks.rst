@@ -20,6 +20,13 @@ Checks
      - Measures
      - Limit
      - Inputs
+   * - ``scripts/check_floorplan.tcl``
+     - Utilization at the floorplan and after placement (fill and decap
+       left out), the outline, the banks' orientation, position, halo and
+       supply vias, the pin edges and layers, and the scan chains and
+       scan_en tree as the placement wrote them.
+     - 56% +/- 1.5 at the floorplan, at most 70% placed, 1.3:1
+     - ``FLOORPLAN_ODB``, ``PLACED_ODB``
    * - ``scripts/check_vt.tcl``
      - SLVT cells as a share of the placed standard cells. Fill, decap, tap
        and endcap cells are left out of the binding count, as are the banks.
