@@ -96,3 +96,22 @@ stage, and the fix belongs in the clock tree stage, where far sinks can get
 a buffer before routing. The hold margin of +7.1 ps was also at one of these
 registers (u_bank_ctrl.previous_unstalled/SI), so a later clock there needs
 a hold check.
+
+Own checks
+----------
+
+The project's own checks of ``make signoff`` ran on the final database,
+SPEF and netlist of this run, each script on its own, and all passed: the
+floorplan check (62.2% placed, 1.302:1), the Vt check (SLVT 2.62%), the
+gating check (98.96% of flops behind 197 gates), the stall and broadcast
+paths in func and shift at SS and FF, the clock tree read-out, the scan
+shift (eight chains, 8,961 flops, 256 bits each) and the four-state
+simulation. The floorplan check first failed at 96.3%, because it counted
+the filler cells of the final database; it now leaves fill and decap out.
+
+.. code-block:: none
+
+   stall setup func SS 0.158 ns
+   broadcast hold func FF 0.058 ns
+   clock core_clk func SS insertion 245.2 to 388.4 ps, mean 306.1 ps, skew 99.4 ps over 8819 sinks
+   scan_shift: PASS, 8 chains shift 256 bits each
