@@ -108,6 +108,56 @@ foreach pin $bank_clocks {
     [expr {double($best_distance) / $dbu}]]
 }
 
+# far register sinks
+# The tree builder can hang a few registers directly on a net of the tree
+# whose buffer is tens of um away. On the first such tree, four of them saw
+# 95 ps of clock slew at TT against a limit of 60 ps. Registers over 60 ps
+# at SS, as the placement estimate gives it, get a buffer beside them, one
+# for each group within 20 um of each other on one net, and the repair below
+# then sees their new arrival.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set clock_slew_limit 60
+set groups {}
+foreach pin [all_registers -clock_pins] {
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  set master [$inst getMaster]
+  if {[$master isBlock] || [string match ICG* [$master getName]]} {
+    continue
+  }
+  set slew [get_property $pin slew_max]
+  if {$slew <= $clock_slew_limit} {
+    continue
+  }
+  set net [[$inst findITerm [get_property $pin lib_pin_name]] getNet]
+  lassign [$inst getLocation] x y
+  set x [expr {double($x) / $dbu}]
+  set y [expr {double($y) / $dbu}]
+  set found 0
+  for {set index 0} {$index < [llength $groups]} {incr index} {
+    lassign [lindex $groups $index] group_net group_x group_y pins
+    if {$group_net eq $net && abs($x - $group_x) + abs($y - $group_y) < 20} {
+      lset groups $index 3 [concat $pins [list $pin]]
+      set found 1
+      break
+    }
+  }
+  if {!$found} {
+    lappend groups [list $net $x $y [list $pin]]
+  }
+  puts [format "cts: %s slew %.1f ps on %s" [get_full_name $pin] $slew [$net getName]]
+}
+foreach group $groups {
+  lassign $group net x y pins
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pins -location [list $x $y] \
+    -buffer_name clkbuf_far -net_name clknet_far
+  # the resizer appends a number to the names that it is given
+  set load [sta::sta_to_db_inst [[lindex $pins 0] instance]]
+  set new_net [[$load findITerm [get_property [lindex $pins 0] lib_pin_name]] getNet]
+  $new_net setSigType CLOCK
+  puts "cts: [$new_net getName] takes [llength $pins] clock pins off [$net getName]"
+}
+
 write_db $build_dir/cts/4_1_tree.odb
 
 # constraints on the built tree
