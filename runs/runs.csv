@@ -26,3 +26,6 @@ pass3_final,1e6bc17,final,3.2,0.0,7.1,0,0,11755.8,91651,ECO found nothing to fix
 signoff_pass3,b80bf57,signoff,3.2,,7.1,0,0,11755.8,91651,whole signoff run: FAIL; open clocks (4 pins 87-95 ps at TT) and rtl (167 registers); IR 1.19%; power 58.3 mW
 eco_clock_slew,3b4c3e3,eco,,,,,,,,4 clock buffers for 10 pins; detailed route stopped with DRT-1231 after 35 min; not kept
 synth_nofsm,3b4c3e3,synth,,,,,,,,rtl check on a synthesis with -nofsm: 92 registers unproved against 167; all in the reciprocal
+pass4_cts,5d701d2,cts,-4.9,-140.4,12.3,,,11705.0,91098,far registers buffered: 3 BUFx4 for 4 registers at 90-95 ps estimated; 8672 hold buffers
+pass4_global,5d701d2,global_route,-2.2,-28.8,14.9,0,,11757.4,91670,no overflow (M2 50.4%); shift hold +16.1
+pass4_detail,5d701d2,detail_route,4.9,0.0,9.0,0,0,11757.4,91670,58 min and 27.6 GB peak on 12 threads; ECO found nothing; shift hold +15.4
