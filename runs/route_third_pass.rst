@@ -29,3 +29,52 @@ detail route   +4.9             0.0             9.0            15.4          91,
 =============  ===============  ==============  =============  ============  =========
 
 Setup is at SS and hold at FF, both in func, as the flow reads them.
+
+Own checks
+----------
+
+``make signoff``'s own checks ran on this final database and all passed:
+floorplan (62.3% placed), SLVT 2.75%, 98.96% of flops gated, the stall and
+broadcast paths in both modes at SS and FF, the clock tree read-out, the
+scan shift of all eight chains and the four-state simulation.
+
+.. code-block:: none
+
+   stall setup func SS 0.124 ns
+   stall hold func FF 0.124 ns
+   broadcast setup func SS 0.449 ns
+   broadcast hold func FF 0.059 ns
+
+Sign-off
+--------
+
+``signoff run`` whole (14 threads, 42 minutes, figures recorded in
+runs/signoff.csv) passed 26 checks. It ended SIGNOFF FAIL only because the
+pending row for ``clocks`` no longer failed, and that row is now removed.
+``rtl`` stays open with the same 167 registers as before, since the
+synthesized netlist is the same (runs/signoff_rtl_proof.rst).
+
+.. code-block:: none
+
+   fail pending/*: nothing fails under the pending row mmse_slot:clocks: remove the row
+   SIGNOFF FAIL mmse_slot (not signed off): 26 passed; failed: clocks; open: rtl
+
+=============================  =======================================
+Figure                         Value
+=============================  =======================================
+Setup, func, SS                +4.852 ps
+Hold, func and shift, FF       +8.967 ps
+Setup, shift, SS               +731.9 ps
+Clock pin slew, TT             57.7 ps (at most 60)
+Port register skew, SS         25.9 ps (at most 45.5)
+core_clk skew, SS              120.6 ps, mean insertion 306.6 ps
+IR drop                        VDD 1.19%, VSS 1.16%
+Power, workload at TT          58.3 mW
+Router and DRC violations      0 (DRC on 51 of 252 windows)
+Utilization                    62.3%
+=============================  =======================================
+
+The clock slew now meets its limit by 2.3 ps, and the register skew rose
+from 93.7 to 120.6 ps, both because the three new buffers stand at the end
+of long wires. Balancing them against the rest of the tree is left for the
+next pass.

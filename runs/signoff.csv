@@ -1,15 +1,15 @@
 name,figure,value
 mmse_slot,bench_cycles_per_problem,454
-mmse_slot,cell_area_um2,11755.8
+mmse_slot,cell_area_um2,11757.4
 mmse_slot,core_area_um2,21305.9
 mmse_slot,die_area_um2,22597.4
 mmse_slot,excepted_endpoints,116
 mmse_slot,exceptions,8
-mmse_slot,hold_slack_ns,0.007135
+mmse_slot,hold_slack_ns,0.008967
 mmse_slot,max_delays_ns,0.909
 mmse_slot,period_ns,0.909
-mmse_slot,power_mw,58.2984
-mmse_slot,setup_slack_ns,0.003196
+mmse_slot,power_mw,58.3197
+mmse_slot,setup_slack_ns,0.004852
 mmse_slot,synth_cells,78920
 mmse_slot,timed_endpoints,36944
-mmse_slot,wire_length_um,367875
+mmse_slot,wire_length_um,367947

@@ -1,8 +1,8 @@
 Proof of the final netlist against the RTL
 ==========================================
 
-The whole sign-off run on the routed layout of run ``pass3`` left the
-``rtl`` check open. Of 9,032 registers, 38 have a next state that differs
+The whole sign-off runs on the routed layouts of runs ``pass3`` and
+``pass4`` left the ``rtl`` check open. Of 9,032 registers, 38 have a next state that differs
 from the RTL and 129 have no partner:
 
 .. code-block:: none
