@@ -89,8 +89,13 @@ $(FLOORPLAN)/2_5_tapcell.odb: $(FLOORPLAN)/tapcell.sha256
 
 $(FLOORPLAN)/pdn.sha256: $(FLOORPLAN)/2_5_tapcell.odb $(SCRIPTS)/pdn.tcl $(SETUP) FORCE
 	$(stamp)
-$(FLOORPLAN)/2_floorplan.odb: $(FLOORPLAN)/pdn.sha256
+$(FLOORPLAN)/2_6_pdn.odb: $(FLOORPLAN)/pdn.sha256
 	$(call stage,pdn)
+
+$(FLOORPLAN)/spares.sha256: $(FLOORPLAN)/2_6_pdn.odb $(SCRIPTS)/spares.tcl $(SETUP) FORCE
+	$(stamp)
+$(FLOORPLAN)/2_floorplan.odb: $(FLOORPLAN)/spares.sha256
+	$(call stage,spares)
 
 # placement
 $(PLACE)/global_place.sha256: $(FLOORPLAN)/2_floorplan.odb $(SDC_FILE) $(wildcard constraints/*.sdc) \

@@ -102,8 +102,9 @@ proc net_driver {net} {
   return ""
 }
 
-proc pin_arrival {pin} {
-  set arrival [get_property $pin arrival_max_rise]
+# late arrival at SS, or with min the early one at FF
+proc pin_arrival {pin {side max}} {
+  set arrival [get_property $pin arrival_${side}_rise]
   if {![string is double -strict $arrival] || abs($arrival) > 1e9} {
     return ""
   }
@@ -111,7 +112,7 @@ proc pin_arrival {pin} {
 }
 
 # mean clock arrival of the registers that drive a bank's inputs or read its output
-proc port_register_arrival {inst} {
+proc port_register_arrival {inst {side max}} {
   set registers {}
   foreach start [get_fanin -to [get_pins -of_objects $inst -filter "direction==input"] -flat -startpoints_only] {
     if {[get_property $start is_register_clock]} {
@@ -127,7 +128,7 @@ proc port_register_arrival {inst} {
   }
   set arrivals {}
   foreach pin [lsort -unique $registers] {
-    set arrival [pin_arrival $pin]
+    set arrival [pin_arrival $pin $side]
     if {$arrival ne ""} {
       lappend arrivals $arrival
     }
@@ -135,7 +136,7 @@ proc port_register_arrival {inst} {
   return [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
 }
 
-# ungated nets of core_clk with the arrival at their driver, as {net inst arrival}
+# ungated nets of core_clk with the arrivals at their driver, as {net inst slow fast}
 proc tap_candidates {block} {
   set candidates {}
   foreach net [ungated_nets $block core_clk] {
@@ -144,12 +145,34 @@ proc tap_candidates {block} {
       continue
     }
     set inst [$driver getInst]
-    set arrival [pin_arrival [sta::find_pin "[$inst getName]/[[$driver getMTerm] getName]"]]
-    if {$arrival ne ""} {
-      lappend candidates [list $net $inst $arrival]
+    set pin [sta::find_pin "[$inst getName]/[[$driver getMTerm] getName]"]
+    set slow [pin_arrival $pin max]
+    set fast [pin_arrival $pin min]
+    if {$slow ne "" && $fast ne ""} {
+      lappend candidates [list $net $inst $slow $fast]
     }
   }
   return $candidates
+}
+
+# the candidate driven within reach whose arrivals come nearest both wanted
+# ones, by the larger of the two errors
+proc nearest_at_both {candidates x y slow_wanted fast_wanted reach} {
+  global dbu
+  set best ""
+  foreach candidate $candidates {
+    lassign $candidate net inst slow fast
+    lassign [$inst getLocation] inst_x inst_y
+    if {double(abs($inst_x - $x) + abs($inst_y - $y)) / $dbu > $reach} {
+      continue
+    }
+    set cost [expr {max(abs($slow - $slow_wanted), abs($fast - $fast_wanted))}]
+    if {$best eq "" || $cost < $best_cost} {
+      set best $candidate
+      set best_cost $cost
+    }
+  }
+  return $best
 }
 
 # the candidate driven within reach whose arrival is nearest the one wanted
@@ -367,50 +390,80 @@ puts [format "cts: core_clk registers %.1f to %.1f ps after the moves" [lindex $
 
 # bank gates at their port registers' latency
 # Each bank gate drives its bank's clock pin (25 fF) from beside the bank.
-# The gate is fed from the ungated net of core_clk whose arrival, plus the
-# gate's own delay, comes nearest the mean arrival of the registers on the
-# bank's ports, among nets driven within 60 um. The gate's delay is first
-# guessed, then measured, and the choice made again with the measured value.
+# The gate is fed from the ungated net of core_clk, among nets driven within
+# 60 um, whose arrivals plus the gate's own delay come nearest the mean
+# arrival of the registers on the bank's ports, late at SS and early at FF
+# alike. A tap chosen at SS alone put bank 1 21 ps after its write-data
+# register at FF. The gate's delay at each corner is first guessed, then
+# measured, and the choice made again. Every round's tap is measured, and
+# the one that came nearest is kept, since a new tap moves the gate's delay.
 estimate_parasitics -placement
 set candidates [tap_candidates $block]
 set banks {}
 foreach entry $bank_gates {
   lassign $entry bank gate
-  set target [port_register_arrival [sta::find_instance [$bank getName]]]
+  set sta_bank [sta::find_instance [$bank getName]]
+  set slow_target [port_register_arrival $sta_bank max]
+  set fast_target [port_register_arrival $sta_bank min]
   lassign [$gate getLocation] gate_x gate_y
-  set choice [nearest_in_time $candidates $gate_x $gate_y [expr {$target - 30.0}] 60 {}]
+  set choice [nearest_at_both $candidates $gate_x $gate_y [expr {$slow_target - 30.0}] [expr {$fast_target - 15.0}] 60]
   if {$choice eq ""} {
     error "cts: no ungated clock net within 60 um of [$gate getName]"
   }
   [$gate findITerm CLK] connect [lindex $choice 0]
-  lappend banks [list $bank $gate $target $choice]
+  lappend banks [dict create bank $bank gate $gate slow $slow_target fast $fast_target choice $choice best "" best_cost 1e9]
 }
-for {set round 0} {$round < 3} {incr round} {
+for {set round 0} {$round < 4} {incr round} {
   estimate_parasitics -placement
   set moved 0
   for {set index 0} {$index < [llength $banks]} {incr index} {
-    lassign [lindex $banks $index] bank gate target choice
-    lassign $choice net inst arrival
-    set clock_pin [sta::find_pin "[$bank getName]/clk"]
-    set measured [pin_arrival $clock_pin]
-    puts [format "cts: %s clock %.1f ps, slew %.1f ps, from %s, its port registers %.1f ps" [$bank getName] \
-      $measured [get_property $clock_pin slew_max] [$net getName] $target]
-    if {$round == 2 || abs($measured - $target) < 5} {
-      continue
+    set entry [lindex $banks $index]
+    dict with entry {
+      lassign $choice net inst tap_slow tap_fast
+      set clock_pin [sta::find_pin "[$bank getName]/clk"]
+      set measured_slow [pin_arrival $clock_pin max]
+      set measured_fast [pin_arrival $clock_pin min]
+      set cost [expr {max(abs($measured_slow - $slow), abs($measured_fast - $fast))}]
+      puts [format "cts: %s clock %.1f ps at SS, %.1f ps at FF, slew %.1f ps, from %s, its port registers %.1f and %.1f ps" \
+        [$bank getName] $measured_slow $measured_fast [get_property $clock_pin slew_max] [$net getName] $slow $fast]
+      if {$cost < $best_cost} {
+        set best $choice
+        set best_cost $cost
+      }
+      if {$round < 3 && $cost >= 3} {
+        lassign [$gate getLocation] gate_x gate_y
+        set better [nearest_at_both $candidates $gate_x $gate_y \
+          [expr {$slow - $measured_slow + $tap_slow}] [expr {$fast - $measured_fast + $tap_fast}] 60]
+        if {[lindex $better 0] ne $net} {
+          set clock [$gate findITerm CLK]
+          $clock disconnect
+          $clock connect [lindex $better 0]
+          set choice $better
+          incr moved
+        }
+      }
     }
-    lassign [$gate getLocation] gate_x gate_y
-    set better [nearest_in_time $candidates $gate_x $gate_y [expr {$target - $measured + $arrival}] 60 {}]
-    if {[lindex $better 0] ne $net} {
-      set clock [$gate findITerm CLK]
-      $clock disconnect
-      $clock connect [lindex $better 0]
-      lset banks $index 3 $better
-      incr moved
-    }
+    lset banks $index $entry
   }
   if {$moved == 0} {
     break
   }
+}
+foreach entry $banks {
+  dict with entry {
+    if {[lindex $best 0] ne [lindex $choice 0]} {
+      set clock [$gate findITerm CLK]
+      $clock disconnect
+      $clock connect [lindex $best 0]
+    }
+    puts [format "cts: %s kept on %s, %.1f ps from its port registers" [$bank getName] [[lindex $best 0] getName] $best_cost]
+  }
+}
+estimate_parasitics -placement
+foreach entry $banks {
+  set clock_pin [sta::find_pin "[[dict get $entry bank] getName]/clk"]
+  puts [format "cts: %s clock %.1f ps at SS, %.1f ps at FF" [[dict get $entry bank] getName] \
+    [pin_arrival $clock_pin max] [pin_arrival $clock_pin min]]
 }
 
 # chains in tree order
@@ -443,6 +496,11 @@ repair_design
 estimate_parasitics -placement
 repair_timing -setup -skip_last_gasp
 estimate_parasitics -placement
+# The banks' inputs lost 12 ps of hold from this estimate to the routed
+# layout of release 1.1 (u_bank1 wd_in[4], repaired to 15 ps here and
+# signed off at 2.8 ps), so their repair asks 10 ps more through an
+# uncertainty on the banks' clock pins alone.
+set_clock_uncertainty -hold 18 [get_pins u_bank_ctrl.u_bank*.u_ram/clk]
 repair_timing -hold -hold_margin 15
 detailed_placement
 check_placement -verbose

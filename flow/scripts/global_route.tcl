@@ -34,6 +34,8 @@ global_route -end_incremental -congestion_report_file $reports/congestion_repair
 estimate_parasitics -global_routing
 repair_timing -setup -skip_last_gasp
 estimate_parasitics -global_routing
+# the banks' inputs keep the tree stage's 10 ps more
+set_clock_uncertainty -hold 18 [get_pins u_bank_ctrl.u_bank*.u_ram/clk]
 repair_timing -hold -hold_margin 15
 global_route -start_incremental
 detailed_placement

@@ -46,4 +46,4 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 check_power_grid -net VDD
 check_power_grid -net VSS
 
-write_db $build_dir/floorplan/2_floorplan.odb
+write_db $build_dir/floorplan/2_6_pdn.odb

@@ -65,6 +65,8 @@ set cell_area 0.0
 set macro_area 0.0
 set cells 0
 set slvt 0
+set spares 0
+set spare_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
@@ -73,6 +75,10 @@ foreach inst [$block getInsts] {
     continue
   }
   set cell_area [expr {$cell_area + $area}]
+  if {[string match ecospare_* [$inst getName]]} {
+    incr spares
+    set spare_area [expr {$spare_area + $area}]
+  }
   if {[$master getType] in {CORE_WELLTAP ENDCAP}} {
     continue
   }
@@ -114,6 +120,8 @@ puts $summary [format "utilization_pct %.1f" $utilization]
 puts $summary "band_fill_pct [join $bands { }]"
 puts $summary [format "cell_area_um2 %.1f" $cell_area]
 puts $summary "cells $cells"
+puts $summary "spare_cells $spares"
+puts $summary [format "spare_area_um2 %.1f" $spare_area]
 puts $summary [format "slvt_pct %.1f" [expr {100.0 * $slvt / $cells}]]
 close $summary
 puts [read [open $build_dir/place/summary.txt]]

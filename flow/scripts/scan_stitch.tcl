@@ -71,8 +71,10 @@ set paired [dict create]
 dict for {first second} $second_stage {
   dict set paired [$second getName] 1
 }
+# The spare flops stay out of the chains, with their clocks and inputs tied.
 foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]] || [dict exists $paired [$inst getName]]} {
+  if {![string match SDFH* [[$inst getMaster] getName]] || [dict exists $paired [$inst getName]]
+      || [string match ecospare_* [$inst getName]]} {
     continue
   }
   set clock [clock_port [[$inst findITerm CLK] getNet]]
