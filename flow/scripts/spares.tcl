@@ -160,7 +160,7 @@ foreach site $sites {
   set members {}
   for {set index 0} {$index < $ties_per_cluster} {incr index} {
     set tie [odb::dbInst_create $block [$db findMaster TIELOx1_ASAP7_75t_L] ecospare_${name}_tie$index]
-    set net [odb::dbNet_create $block ecospare_${name}_tie$index]
+    set net [odb::dbNet_create $block ecospare_${name}_tie${index}_low]
     [$tie findITerm L] connect $net
     lappend ties $net
     lappend members $tie
