@@ -177,7 +177,7 @@ foreach site $sites {
   set pin 0
   foreach inst $cells {
     foreach iterm [$inst getITerms] {
-      if {[$iterm getIoType] eq "INPUT" && [[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+      if {[$iterm getIoType] eq "INPUT" && [[$iterm getMTerm] getSigType] in {SIGNAL CLOCK}} {
         $iterm connect [lindex $ties [expr {$pin % $ties_per_cluster}]]
         incr pin
       }
