@@ -223,8 +223,8 @@ register is ignored, without error.
    * - 0x000
      - ID
      - RO
-     - 0x4D4D5301
-     - identification and version
+     - 0x4D4D5302
+     - bits 31:8 0x4D4D53 (identification), bits 7:0 version
    * - 0x004
      - CTRL
      - RW
@@ -234,7 +234,7 @@ register is ignored, without error.
      - STATUS
      - RO
      - see field
-     - bit 0 CORE_RESET: the core domain is in reset, as seen through its synchronizer
+     - bit 0 CORE_RESET: the core domain is in reset, as seen through its synchronizer; bit 1 IDLE: the slot holds no frame, problem or solution
    * - 0x00C
      - RETIRED
      - RO
@@ -277,6 +277,23 @@ STATUS.CORE_RESET follows the core's synchronized reset two to three apb_clk
 cycles later. The core sees a change of ENABLE two to three core_clk cycles after
 the APB write that makes it.
 
+The version in ID is 0x02 in release 1.2.1. Releases up to 1.2 read ID as
+0x4D4D5301 and STATUS bit 1 as 0.
+
+STATUS.IDLE is the core's idle status (Trierarch-MMSE slot specification, Idle
+status), taken through a two-flop synchronizer on apb_clk. A read
+shows IDLE as it stood at the rising edge of apb_clk three cycles before the
+edge on which the read completes. That is the edge at which the read's setup
+phase began, unless an APB reset held the read. Where IDLE changed within half
+a core_clk cycle of that edge, the read may show either value. IDLE reads 0 in
+a core reset, and an APB reset leaves it as it is.
+
+To drain the slot before a reset or a change of its configuration, software
+clears ENABLE and then reads STATUS until IDLE is 1 in a read whose setup phase
+began at least one apb_clk cycle after the write to CTRL completed. A frame
+that began before the core saw ENABLE clear has then been solved and its
+solution has left, and the slot stays empty while ENABLE is clear.
+
 Requests that meet
 ------------------
 
@@ -295,3 +312,5 @@ Requests that meet
      - the solver stalls until the buffer is empty
    * - An APB write to CTRL in the cycle in which a frame starts
      - the frame start sees the synchronized ENABLE, which trails the register by two to three core_clk cycles; either outcome is allowed
+   * - A change of IDLE in the core (after a frame's first beat, a solution's last beat or a core reset) within half a core_clk cycle of the edge that a STATUS read shows
+     - the read shows IDLE before or after the change; either outcome is allowed

@@ -306,6 +306,54 @@ at most 300 + 150 · count cycles for CG, 300 + 450 · count cycles for GS and 3
 cycles for a frame with a framing error. These bounds hold for four lanes only,
 because the LANES parameter changes the schedule.
 
+Idle status
+-----------
+
+From release 1.2.1 the slot reports in STATUS bit 1 (IDLE) that it holds no
+problem: no frame is being taken, none is loaded, solved or queued, and the
+output FIFO and its skid are empty. Software that clears ENABLE polls IDLE to
+know that the last solution has left before it resets or reprograms the slot.
+Release 1.2.1 also moves the version in ID from 0x01 to 0x02 (0x4D4D5302).
+Releases up to 1.2 read STATUS bit 1 as 0 and ID as 0x4D4D5301.
+
+IDLE is kept in one core_clk register, ``core_idle`` in ``mmse_slot``, and
+reaches the APB block through a two-flop synchronizer. The register loads 1 at
+the end of a cycle in which the registered stall is high, the skid's output
+register is empty and no slot of the ring is in use, and 0 at the end of every
+other cycle and in a core reset. The solver stalls either when it is starved or
+when a retirement finds the output FIFO occupied. In the second case the FIFO
+holds the previous solution, whose beats reach the skid's output register in
+the cycle after the FIFO fills and hold it until the last one has left, so a
+stall with that register empty is always starvation. The solver starves only
+when it holds no problem and no copy is in flight, and a slot stays in use from
+the first beat of its frame until the solver's last read of it. Every term is a
+register that the slot already has, so that release 1.2.1 can be made as a
+metal-only change on spare cells.
+
+Seen from the ports, IDLE behaves as follows:
+
+- It falls at the first rising edge of core_clk after the edge on which the
+  first beat of a frame is taken, and stays 0 while the frame is taken,
+  queued, solved and copied out, until the last beat of its solution has left.
+- It rises at the first rising edge of core_clk after the edge on which the
+  last beat of the slot's last solution leaves, unless a beat of a new frame
+  has been taken by then.
+- With ``sol_tready`` held low, a solution waits in the output FIFO and skid
+  and IDLE stays 0 for as long as it waits, so a 1 always means that the
+  solution's last beat has left.
+- IDLE does not depend on ENABLE. With ENABLE set it reads 1 whenever the slot
+  is empty and falls again with the next frame, so only with ENABLE clear does
+  a 1 last. A frame that has begun when ENABLE is cleared is completed and
+  solved, and IDLE rises after its solution has left.
+- In a core reset IDLE is 0, from the third rising edge of core_clk after
+  ``core_rst_n`` falls until the fourth rising edge after it rises. It is then
+  set, because the reset has emptied the slot, unless the first beat of a
+  frame is taken in the first cycle after the reset.
+- An APB reset alone leaves IDLE as it is. The synchronizer has no reset and
+  runs through the APB reset, so the first read after that reset shows the
+  core's IDLE.
+- A reset of both domains acts on IDLE as the core reset does.
+
 Resets
 ------
 
@@ -350,6 +398,9 @@ Only these signals cross:
    * - retired count, framing error count, saturation count (8 bits each)
      - core to APB
      - Gray code, two-flop synchronizer on each bit
+   * - IDLE (STATUS bit 1)
+     - core to APB
+     - level, two-flop synchronizer
    * - core reset notice
      - core to APB
      - level, two-flop synchronizer
