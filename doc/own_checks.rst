@@ -26,18 +26,24 @@ Checks
        supply vias, the pin edges and layers, and the scan chains and
        scan_en tree as the placement wrote them; each bank's clock gate
        must have its SE tied low and is left out of the scan_en count.
-     - 56% +/- 1.5 at the floorplan, at most 70% placed, 1.3:1
+       Spare cells are left out of both utilizations (and shown beside
+       them), of the chains and of the SE count, and must be isolated.
+     - 56% +/- 1.5 at the floorplan, at most 70% placed, 1.3:1, no spare
+       on a chain
      - ``FLOORPLAN_ODB``, ``PLACED_ODB``
    * - ``scripts/check_vt.tcl``
      - SLVT cells as a share of the placed standard cells. Fill, decap, tap
        and endcap cells are left out of the binding count, as are the banks.
        The share with fill, decap and tap counted is printed beside it.
+       Spare cells are left out of both and must be isolated.
      - at most 28%
      - ``ODB``
    * - ``scripts/check_gating.tcl``
      - Flops whose clock pin is reached through a clock gate, walking up the
        clock net through buffers and inverters. A gate whose enable is tied
        high or open does not count. Ungated flops are listed by module.
+       Spare flops are left out, a spare clock gate gates no design flop,
+       and every spare must be isolated.
      - at least 85%
      - ``ODB``, ``UNGATED_LIST``
    * - ``scripts/report_critical.tcl``
@@ -59,7 +65,9 @@ Checks
        for each bank against the registers at its ports. Where the SDC sets
        ``set_max_transition -clock_path``, the slew at every pin of the tree
        (the port, buffers, inverters, clock gates, muxes and register clock
-       pins), with the worst of registers, banks and gates.
+       pins), with the worst of registers, banks and gates. Spare
+       registers and clock gates are left out of the sinks and the pin
+       slews, and every spare must be isolated.
      - the SDC's clock path slew limit, and ``SLEW_LIMIT`` and
        ``SKEW_LIMIT`` in ps where given
      - ``ODB``, ``SDC``, ``MODE``, ``CORNER``, ``SPEF``
@@ -78,10 +86,22 @@ Checks
        buffers and inverters, with its length and inversion, then shifts a
        random pattern of 256 bits through every chain of the netlist in
        Verilator with ``scan_en`` high and compares each bit that comes out.
+       Spare flops and clock gates are left out of the chains and the flop
+       and SE counts. Fails on a netlist in which a cell has the name of a
+       net, which Verilog does not allow.
      - every chain shifts every bit, every flop is on a chain, every scan
        flop and clock gate has SE on the ``scan_en`` tree, except the bank
-       clock gates, whose SE must be tied low
+       clock gates, whose SE must be tied low, no spare on a chain and every
+       spare isolated
      - a routed ``.odb`` or a netlist
+   * - ``scripts/check_unclocked.tcl``
+     - Register clock pins that no clock reaches in one mode, after the
+       mode's SDC. The spare flops, whose clock pins are tied low, are the
+       only ones allowed, and each must be isolated. It stands in for
+       sign-off's ``constrained`` items on unclocked registers, which have no
+       entry for a spare (signoff/pending).
+     - no unclocked register clock pin but an isolated spare's
+     - ``ODB``, ``MODE``
    * - ``scripts/report_bank_paths.tcl``
      - Hold slack of the worst paths, one per endpoint, and how many of them
        end at a bank input or start at a bank output, with the worst hold
@@ -90,6 +110,37 @@ Checks
        clock gate.
      - none; a report for the bank paths, whose figures are estimates
      - ``ODB``, ``SPEF``, ``SDC``, ``CORNER`` (FF), ``COUNT`` (100)
+
+Spare cells
+-----------
+
+The floorplan places 48 clusters of spare cells for metal-only ECOs. A
+spare is a top-level instance whose name begins with ``ecospare_`` and the
+cluster (``ecospare_c3_r2_nand2xp5_1``). Each cluster has 19 cells, among
+them a clock gate and two scan flops, and three TIELOx1 cells
+(``ecospare_<cluster>_tie0`` to ``tie2``, driving the nets
+``ecospare_<cluster>_tie0_low`` to ``tie2_low``). The stream output's own
+``spare_*`` registers, its clock gate ``u_stream_out.u_spare_gate.u_icg``
+and the buffers of ``u_stream_out.spare_clk`` are inside ``u_stream_out``,
+so the prefix never takes them.
+
+``scripts/spare_cells.tcl`` finds the spares and tests them, and the
+floorplan, Vt, gating and clock tree checks and the chain tracer of
+``scan_shift.sh`` (``scripts/scan_chains.tcl``) read it. A spare is isolated
+when:
+
+- every input, the clock pins included, is on a net of its own cluster whose
+  name begins with ``ecospare_<cluster>_tie`` and which exactly one of the
+  cluster's TIELO cells drives,
+- every output of a cell other than a TIELO is open,
+- a TIELO feeds only spares of its own cluster.
+
+Each of these checks prints how many spares it set apart, gives the count
+left out beside each design figure, and fails when a spare is not isolated,
+with the number of faults and the first three. A spare on a chain, a spare
+gate in the clock tree and a design flop renamed into the prefix therefore
+fail, and so does a spare renamed out of it, through the tie that still
+feeds it.
 
 Runs
 ----
@@ -147,3 +198,120 @@ Four of the checks were seen to fail on a bad input when they changed:
 "bank_gate_test_enable: 3 bank gates with SE tied low for 4 banks"), and
 ``report_bank_paths.tcl`` on the layout of release 1.0, whose banks have no
 clock gate (exit 1, "0 bank gates found for 4 banks").
+
+``check_unclocked.tcl`` was seen to fail on a floorplan database in which
+the clock pin of ``u_apb_regs.ready$_SDFF_PP0_`` was disconnected (exit 1,
+"FAIL func, 1 register clock pins without a clock that are not isolated
+spares: u_apb_regs.ready$_SDFF_PP0_/CLK"), and it passes on the placed
+database of the development build ("PASS func, 9054 register clock pins, 96
+without a clock, all on isolated spares").
+
+The checks that read the spares were seen to fail on the first databases
+built with spares and on six databases that ``scripts/spare_faults.tcl``
+writes from a good one, each with one fault near cluster ``c3_r2``. The
+faults were made from the tree-stage database, for example::
+
+    ODB=build/mmse_slot/cts/4_cts.odb OUT_DIR=build/owncheck \
+      openroad -no_init -no_splash -exit scripts/spare_faults.tcl
+    ODB=build/owncheck/4_cts_spare_gate_loaded.odb \
+      openroad -no_init -no_splash -exit scripts/check_vt.tcl
+
+The second database in the table was given to ``scan_shift.sh`` alone.
+On every other one, each of the five checks (``check_floorplan.tcl``,
+``check_gating.tcl``, ``check_vt.tcl``, ``scan_shift.sh``, and
+``check_clock_tree.tcl`` in func at SS) exited with 1 and printed the
+isolation line (``spare cells not isolated, ...``, in
+``check_floorplan.tcl`` the verdict ``spare_isolation``), and some printed
+more.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 32 50
+
+   * - Database
+     - Fault
+     - Failing lines
+   * - first build
+     - the spare script left the clock pins of the 96 spare flops and 48
+       spare clock gates open
+     - "144 faults, such as ecospare_c0_r0_icgx1_1/CLK is open, ..."
+   * - first build, clock pins tied
+     - each tie cell had the name of the net that it drove
+     - from ``scan_shift.sh`` alone: "144 instances named as a net, such as
+       ecospare_c0_r0_tie0"
+   * - ``spare_flop_on_clock``
+     - ``ecospare_c3_r2_sdfhx1_1`` with CLK on the leaf net
+       ``clknet_3_2__leaf_lane_block[2].u_lane.base_clk`` and spliced into
+       chain 2 through SI and QN
+     - "3 faults, such as ecospare_c3_r2_sdfhx1_1/CLK is on
+       clknet_3_2__leaf_lane_block[2].u_lane.base_clk, not a tie net of
+       c3_r2, ecospare_c3_r2_sdfhx1_1/QN drives ...", "FAIL scan_chain_2:
+       ... through spare ecospare_c3_r2_sdfhx1_1", "chain 2 passes through
+       spare ecospare_c3_r2_sdfhx1_1", "96 spare register clock pins left
+       out, 1 of them reached by a clock"
+   * - ``spare_gate_loaded``
+     - ``ecospare_c3_r2_nand2xp5_1`` driving the D pin of a lane register
+     - "1 fault, ecospare_c3_r2_nand2xp5_1/Y drives
+       ecospare_c3_r2_nand2xp5_1_out"
+   * - ``spare_input_on_design_net``
+     - input A of ``ecospare_c3_r2_invx1_1`` on a lane register's D net
+     - "1 fault, ecospare_c3_r2_invx1_1/A is on _010658_, not a tie net of
+       c3_r2"
+   * - ``spare_gate_on_clock``
+     - ``ecospare_c3_r2_icgx1_1`` fed from a leaf net, clocking a lane
+       register
+     - "2 faults, such as ecospare_c3_r2_icgx1_1/GCLK drives
+       ecospare_c3_r2_icgx1_1_clock, ...", and from the gating check
+       "ungated in lane_block[2]: 1 (1 from spare gate)"
+   * - ``design_flop_renamed``
+     - the lane register ``lane_block[2].u_lane.forward_base[11]$_DFF_P_``
+       renamed ``ecospare_c3_r2_sdfhx1_3``
+     - "1057 spare cells ... 5 faults, such as ecospare_c3_r2_sdfhx1_3/CLK
+       is on clknet_3_2__leaf_lane_block[2].u_lane.base_clk, not a tie net
+       of c3_r2, ...", "chain 2 passes through spare
+       ecospare_c3_r2_sdfhx1_3", "97 spare register clock pins left out, 1
+       of them reached by a clock"
+   * - ``spare_renamed_out``
+     - the spare flop ``ecospare_c3_r2_sdfhx1_2`` renamed
+       ``u_stream_out.spare_data_extra``
+     - "4 faults, such as ecospare_c3_r2_tie0/L feeds
+       u_stream_out.spare_data_extra/SE outside the spares of c3_r2, ...",
+       "1 flops are on no chain, such as u_stream_out.spare_data_extra"
+
+The spare script now ties the clock pins and names the tie nets apart from
+their cells. On the placed and tree-stage databases that it then gave,
+every check passed with these lines (the tree stage after the slash where
+the figure differs):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Check
+     - Passing lines, placed / tree stage
+   * - ``check_floorplan.tcl``
+     - "utilization_start: 55.5% at the floorplan, target 56 +/- 1.5, 1056
+       spare cells (114.1 um2) left out, 56.0% with them", "utilization_placed:
+       56.5% / 59.7% with taps and repair, limit 70, 1056 spare cells (114.1
+       um2) left out, 57.0% / 60.2% with them", "spare_isolation: 1056 spare
+       cells in 48 clusters (144 ties, 96 flops, 48 clock gates), all
+       isolated", "scan_chains: 8 of 8 chains whole and pure, 8954 scan
+       registers, 0 in no chain, 96 spare flops left out, 0 of them on a
+       chain", "scan_enable: 9156 SE pins, 0 not driven from scan_en, ...,
+       144 spare SE pins left out", and its 40 other verdicts
+   * - ``check_gating.tcl``
+     - "8861 of 8954 flops behind 198 live clock gates (98.96%), 96 spare
+       flops left out", "PASS, 1056 spare cells, all isolated"
+   * - ``check_vt.tcl``
+     - "left out of the cell count: 4 macros, 3512 tap, 1056 spare cells
+       (1056 LVT)", "PASS, SLVT share 1.23% / 1.73% is within the limit of
+       28%", "PASS, 1056 spare cells, all isolated"
+   * - ``scan_shift.sh``
+     - "8954 of 8954 flops on 8 chains, 96 spare flops left out", "4 bank
+       clock gates, SE tied low, 144 spare SE pins left out", "PASS, 8
+       chains shift 256 bits each"
+   * - ``check_clock_tree.tcl``
+     - tree stage only, func and shift at SS and FF: "96 spare register
+       clock pins left out, 0 of them reached by a clock", "core_clk func
+       SS registers ... skew 81.5 ps over 8804 registers", "PASS, 1056
+       spare cells, all isolated"

@@ -85,13 +85,33 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
 }
 puts "check_clock_tree: read $::env(ODB), SDC $::env(SDC) as mode $mode, corner $corner ([llength $lib_files] Liberty files), $parasitics"
 
+source [file join [file dirname [info script]] spare_cells.tcl]
+set spares [spare_cells $block]
+set isolation [spare_isolation $spares]
+puts "check_clock_tree: [spare_summary $isolation] set apart"
+
+proc spare_pin {pin} {
+  global spares
+  return [dict exists $spares [[sta::sta_to_db_inst [$pin instance]] getName]]
+}
+
 # sinks by clock
 set sinks {}
+set spare_sinks 0
+set spare_clocked 0
 foreach pin [all_registers -clock_pins] {
+  if {[spare_pin $pin]} {
+    incr spare_sinks
+    if {[llength [get_property $pin clocks]] > 0} {
+      incr spare_clocked
+    }
+    continue
+  }
   foreach clock [get_property $pin clocks] {
     dict lappend sinks [get_name $clock] $pin
   }
 }
+puts "check_clock_tree: $spare_sinks spare register clock pins left out, $spare_clocked of them reached by a clock"
 set bank_pins {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -292,7 +312,7 @@ foreach pin $bank_pins {
 # slew at the clock pins of registers, banks and clock gates
 set gate_pins {}
 foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
+  if {[string match ICG* [[$inst getMaster] getName]] && ![dict exists $spares [$inst getName]]} {
     foreach pin [get_pins -of_objects [sta::find_instance [$inst getName]]] {
       if {[get_property $pin lib_pin_name] eq "CLK"} {
         lappend gate_pins $pin
@@ -302,6 +322,9 @@ foreach inst [$block getInsts] {
 }
 set worst {}
 foreach pin [concat [all_registers -clock_pins] $gate_pins] {
+  if {[spare_pin $pin]} {
+    continue
+  }
   set ref [get_property [$pin instance] ref_name]
   set kind [expr {[string match ICG* $ref] ? "gates" : ($pin in $bank_pins ? "banks" : "registers")}]
   set slew [get_property $pin slew_max]
@@ -383,6 +406,13 @@ dict for {name limit} $clock_limits {
   incr failures [llength $over]
 }
 
+set problems [dict get $isolation problems]
+if {[llength $problems] > 0} {
+  puts "check_clock_tree: FAIL, spare cells not isolated, [spare_fault_text $isolation]"
+} else {
+  puts "check_clock_tree: PASS, [dict size $spares] spare cells, all isolated"
+}
+
 set judged [concat [dict keys $limits] [expr {[dict size $clock_limits] > 0 ? "the SDC's clock path slew" : ""}]]
 if {$failures > 0} {
   puts "check_clock_tree: FAIL, $failures results over their limits in mode $mode at $corner"
@@ -393,3 +423,4 @@ if {[llength $judged] == 0} {
 } else {
   puts "check_clock_tree: PASS, within [join $judged {, }] in mode $mode at $corner"
 }
+exit [expr {[llength $problems] > 0}]

@@ -27,7 +27,11 @@ proc is_physical {master} {
   return [expr {[$master getType] in {CORE_WELLTAP ENDCAP CORE_SPACER}}]
 }
 
+source [file join [file dirname [info script]] spare_cells.tcl]
+
 # starting utilization, cells and banks over the core of the floorplan
+# The outline was sized for the design's cells, so the spares are left out
+# of the binding figure and shown beside it.
 foreach path [list $floorplan_odb $placed_odb] {
   if {![file readable $path]} {
     puts "FAIL input: $path cannot be read"
@@ -40,13 +44,20 @@ set block [[$floorplan_db getChip] getBlock]
 set core [$block getCoreArea]
 set core_area [expr {[microns $block [$core dx]] * [microns $block [$core dy]]}]
 set used 0.0
+set spare_used 0.0
+set spare_count 0
 foreach inst [$block getInsts] {
-  if {![is_physical [$inst getMaster]]} {
+  if {[spare_cell $inst]} {
+    set spare_used [expr {$spare_used + [master_area $block [$inst getMaster]]}]
+    incr spare_count
+  } elseif {![is_physical [$inst getMaster]]} {
     set used [expr {$used + [master_area $block [$inst getMaster]]}]
   }
 }
 set start [expr {100 * $used / $core_area}]
-verdict utilization_start [expr {abs($start - 56) <= 1.5}] [format "%.1f%% at the floorplan, target 56 +/- 1.5" $start]
+verdict utilization_start [expr {abs($start - 56) <= 1.5}] \
+  [format "%.1f%% at the floorplan, target 56 +/- 1.5, %d spare cells (%.1f um2) left out, %.1f%% with them" \
+    $start $spare_count $spare_used [expr {100 * ($used + $spare_used) / $core_area}]]
 
 # the placed design
 read_db $placed_odb
@@ -65,17 +76,31 @@ verdict outline [expr {abs($aspect - 1.3) <= 0.02 && [$die xMin] == 0 && [$die y
 
 # Fill and decap take every free site of a finished layout, so they are
 # left out of the count.
+set spares [spare_cells $block]
 set used 0.0
+set spare_used 0.0
 set core_area [expr {[microns $block [$core dx]] * [microns $block [$core dy]]}]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master getType] eq "CORE_SPACER" || [string match -nocase *DECAP* [$master getName]]} {
     continue
   }
+  if {[dict exists $spares [$inst getName]]} {
+    set spare_used [expr {$spare_used + [master_area $block $master]}]
+    continue
+  }
   set used [expr {$used + [master_area $block $master]}]
 }
 set placed [expr {100 * $used / $core_area}]
-verdict utilization_placed [expr {$placed <= 70}] [format "%.1f%% with taps and repair, limit 70" $placed]
+verdict utilization_placed [expr {$placed <= 70}] \
+  [format "%.1f%% with taps and repair, limit 70, %d spare cells (%.1f um2) left out, %.1f%% with them" \
+    $placed [dict size $spares] $spare_used [expr {100 * ($used + $spare_used) / $core_area}]]
+
+# spare cells, each isolated on its cluster's ties
+set isolation [spare_isolation $spares]
+set problems [dict get $isolation problems]
+verdict spare_isolation [expr {[llength $problems] == 0}] \
+  "[spare_summary $isolation], [expr {[llength $problems] ? [spare_fault_text $isolation] : "all isolated"}]"
 
 # banks
 set banks [dict create]
@@ -341,11 +366,17 @@ proc source_port {net} {
 }
 
 set scan_flops [dict create]
+set spare_scan_flops 0
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
+    if {[dict exists $spares [$inst getName]]} {
+      incr spare_scan_flops
+      continue
+    }
     dict set scan_flops [$inst getName] 0
   }
 }
+set spares_on_chains {}
 set chains_ok 0
 for {set chain 0} {$chain < 8} {incr chain} {
   set wanted_clock [expr {$chain < 7 ? "core_clk" : "apb_clk"}]
@@ -355,11 +386,21 @@ for {set chain 0} {$chain < 8} {incr chain} {
   set last ""
   set end ""
   set problem ""
+  set chain_spares {}
   while {$net ne "NULL" && $length <= [dict size $scan_flops]} {
     lassign [through_buffers $net] inputs ports
     if {[llength $inputs] == 1} {
       set inst [[lindex $inputs 0] getInst]
       set name [$inst getName]
+      if {[dict exists $spares $name]} {
+        if {$name in $chain_spares} {
+          set problem "$name reached twice"
+          break
+        }
+        lappend chain_spares $name
+        set net [[$inst findITerm QN] getNet]
+        continue
+      }
       if {[dict get $scan_flops $name] > 0} {
         set problem "$name reached twice"
         break
@@ -382,6 +423,10 @@ for {set chain 0} {$chain < 8} {incr chain} {
       break
     }
   }
+  if {[llength $chain_spares] > 0} {
+    lappend spares_on_chains {*}$chain_spares
+    set problem [string trim "$problem through spare [join $chain_spares {, }]"]
+  }
   set clocks [lsort -unique $clocks]
   set ok [expr {$problem eq "" && $end eq "scan_out\[$chain\]" && $clocks eq [list $wanted_clock] \
     && ![string match *sync_stage1* $last]}]
@@ -396,8 +441,8 @@ dict for {name count} $scan_flops {
     incr unstitched
   }
 }
-verdict scan_chains [expr {$chains_ok == 8 && $unstitched == 0}] \
-  "$chains_ok of 8 chains whole and pure, [dict size $scan_flops] scan registers, $unstitched in no chain"
+verdict scan_chains [expr {$chains_ok == 8 && $unstitched == 0 && [llength $spares_on_chains] == 0}] \
+  "$chains_ok of 8 chains whole and pure, [dict size $scan_flops] scan registers, $unstitched in no chain, $spare_scan_flops spare flops left out, [llength $spares_on_chains] of them on a chain"
 
 source [file join [file dirname [info script]] bank_gates.tcl]
 
@@ -405,9 +450,14 @@ set scan_enable_loads 0
 set loose_enables 0
 set bank_gates 0
 set loose_bank_gates {}
+set spare_enables 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[string match SDFH* $master] || [string match ICG* $master]} {
+    if {[dict exists $spares [$inst getName]]} {
+      incr spare_enables
+      continue
+    }
     set net [[$inst findITerm SE] getNet]
     if {[string match ICG* $master] && [bank_gate $inst]} {
       if {[tied_low $net]} {
@@ -451,7 +501,7 @@ while {[llength $nets] > 0} {
   set nets $next
 }
 verdict scan_enable [expr {$loose_enables == 0 && $widest <= 64}] \
-  "$scan_enable_loads SE pins, $loose_enables not driven from scan_en, tree of $levels levels with at most $widest loads a net (64 allowed)"
+  "$scan_enable_loads SE pins, $loose_enables not driven from scan_en, tree of $levels levels with at most $widest loads a net (64 allowed), $spare_enables spare SE pins left out"
 set bank_count 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {

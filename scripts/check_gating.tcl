@@ -19,8 +19,14 @@ source [file join [file dirname [info script]] read_libs.tcl]
 set lib_files [read_corner_libs SS]
 puts "check_gating: read $::env(ODB), block [$block getName], [llength $lib_files] Liberty files"
 
+source [file join [file dirname [info script]] spare_cells.tcl]
+set spares [spare_cells $block]
+set isolation [spare_isolation $spares]
+puts "check_gating: [spare_summary $isolation] set apart"
+
 # Walks from a clock pin up the clock net through buffers and inverters, and
-# gives the first clock gate, port or other cell found there.
+# gives the first clock gate, port or other cell found there. A spare clock
+# gate gates no design flop, even when a fault puts one on the tree.
 proc clock_source {iterm} {
   set net [$iterm getNet]
   for {set depth 0} {$depth < 100} {incr depth} {
@@ -42,6 +48,9 @@ proc clock_source {iterm} {
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
     if {[string match ICG* $master]} {
+      if {[spare_cell $inst]} {
+        return [list "spare gate" [$inst getName]]
+      }
       return [list gate [$inst getName]]
     }
     set inputs {}
@@ -81,10 +90,15 @@ set gated 0
 set dead_gates {}
 set ungated {}
 set sources {}
+set spare_flops 0
 foreach pin [all_registers -edge_triggered -clock_pins] {
   set iterm [sta::sta_to_db_pin $pin]
   set inst [$iterm getInst]
   if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  if {[dict exists $spares [$inst getName]]} {
+    incr spare_flops
     continue
   }
   incr flops
@@ -140,9 +154,20 @@ if {[llength $dead_gates] > 0} {
 
 set share [expr {100.0 * $gated / $flops}]
 set live [llength [lsearch -all [dict values $sources] 1]]
-puts [format "check_gating: %d of %d flops behind %d live clock gates (%.2f%%)" $gated $flops $live $share]
+puts [format "check_gating: %d of %d flops behind %d live clock gates (%.2f%%), %d spare flops left out" \
+  $gated $flops $live $share $spare_flops]
+
+set failed 0
+set problems [dict get $isolation problems]
+if {[llength $problems] > 0} {
+  puts "check_gating: FAIL, spare cells not isolated, [spare_fault_text $isolation]"
+  set failed 1
+} else {
+  puts "check_gating: PASS, [dict size $spares] spare cells, all isolated"
+}
 if {$share < $limit_pct} {
   puts [format "check_gating: FAIL, %.2f%% of flops gated, below the limit of %s%%" $share $limit_pct]
   exit 1
 }
 puts [format "check_gating: PASS, %.2f%% of flops gated, at least %s%%" $share $limit_pct]
+exit $failed

@@ -13,11 +13,18 @@ read_db $::env(ODB)
 set block [ord::get_db_block]
 puts "check_vt: read $::env(ODB), block [$block getName]"
 
+source [file join [file dirname [info script]] spare_cells.tcl]
+set spares [spare_cells $block]
+set isolation [spare_isolation $spares]
+puts "check_vt: [spare_summary $isolation] set apart"
+
 # sort the instances
 # Fill, decap, tap and endcap cells carry a Vt implant but no logic, so the
 # binding count leaves them out, as the placed cell count of sign-off does.
-# Macros have no Vt flavour and are left out of both counts.
+# Macros have no Vt flavour and are left out of both counts. Spares are
+# counted apart, since they hold no logic until an ECO takes them.
 set logic {}
+set spare_flavours {}
 set physical {}
 set macros 0
 set unplaced 0
@@ -35,6 +42,10 @@ foreach inst [$block getInsts] {
   set name [$master getName]
   if {![regexp {_ASAP7_75t_(L|SL|R|SRAM)$} $name -> vt]} {
     lappend unknown $name
+    continue
+  }
+  if {[dict exists $spares [$inst getName]]} {
+    dict incr spare_flavours $vt
     continue
   }
   set type [$master getType]
@@ -89,13 +100,26 @@ if {[info exists physical_kinds]} {
 if {$unplaced > 0} {
   append left_out ", $unplaced unplaced cells"
 }
+append left_out ", [dict size $spares] spare cells"
+if {[dict size $spare_flavours] > 0} {
+  append left_out " ([join [lmap {tag count} $spare_flavours {set _ "$count [dict get {SL SLVT L LVT R RVT SRAM SRAM} $tag]"}] {, }])"
+}
 puts "check_vt: left out of the cell count: $left_out"
 puts "check_vt: cells by flavour: [join $figures {, }]"
-puts [format "check_vt: SLVT %d of %d cells (%.2f%%), fill, decap and tap cells excluded" $slvt $logic_total $share]
-puts [format "check_vt: SLVT %d of %d cells (%.2f%%), fill, decap and tap cells included" $slvt_all $all_total $share_all]
+puts [format "check_vt: SLVT %d of %d cells (%.2f%%), fill, decap, tap and spare cells excluded" $slvt $logic_total $share]
+puts [format "check_vt: SLVT %d of %d cells (%.2f%%), fill, decap and tap cells included, spare cells excluded" $slvt_all $all_total $share_all]
 
+set failed 0
+set problems [dict get $isolation problems]
+if {[llength $problems] > 0} {
+  puts "check_vt: FAIL, spare cells not isolated, [spare_fault_text $isolation]"
+  set failed 1
+} else {
+  puts "check_vt: PASS, [dict size $spares] spare cells, all isolated"
+}
 if {$share > $limit_pct} {
   puts [format "check_vt: FAIL, SLVT share %.2f%% is over the limit of %s%%" $share $limit_pct]
   exit 1
 }
 puts [format "check_vt: PASS, SLVT share %.2f%% is within the limit of %s%%" $share $limit_pct]
+exit $failed

@@ -159,12 +159,26 @@ while {[llength $front] > 0} {
 }
 
 source [file join [file dirname [info script]] bank_gates.tcl]
+source [file join [file dirname [info script]] spare_cells.tcl]
 
+set spares [spare_cells $block]
+set isolation [spare_isolation $spares]
+puts "scan_chains: [spare_summary $isolation] set apart"
 set failures {}
+set problems [dict get $isolation problems]
+if {[llength $problems] > 0} {
+  lappend failures "spare cells not isolated, [spare_fault_text $isolation]"
+}
+
 set loose_enables {}
 set bank_gates 0
+set spare_enables 0
 foreach inst [$block getInsts] {
   if {[kind_of $inst] ni {scan gate}} {
+    continue
+  }
+  if {[dict exists $spares [$inst getName]]} {
+    incr spare_enables
     continue
   }
   set net [[$inst findITerm SE] getNet]
@@ -202,22 +216,30 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set clocks {}
   set last "scan_in\[$chain\]"
   set status ""
+  set chain_spares {}
   while {$status eq ""} {
     set successors [chain_successors $net]
     set flops [lsearch -all -inline -index 0 $successors flop]
     set ports [lsearch -all -inline -index 0 $successors port]
     if {[llength $flops] == 1 && [llength $ports] == 0} {
       lassign [lindex $flops 0] kind inst through
-      if {[dict exists $on_chain [$inst getName]]} {
+      if {[dict exists $spares [$inst getName]]} {
+        if {[$inst getName] in $chain_spares} {
+          set status "reaches [$inst getName] a second time"
+          break
+        }
+        lappend chain_spares [$inst getName]
+      } elseif {[dict exists $on_chain [$inst getName]]} {
         set status "reaches [$inst getName] a second time"
         break
+      } else {
+        dict set on_chain [$inst getName] $chain
+        incr length
+        dict set clocks [clock_port [$inst findITerm CLK]] 1
       }
-      dict set on_chain [$inst getName] $chain
-      incr length
       set output [output_net $inst]
       set flop_inverts [expr {[$inst findITerm QN] ne "NULL"}]
       set inverted [expr {$inverted ^ $through ^ $flop_inverts}]
-      dict set clocks [clock_port [$inst findITerm CLK]] 1
       set last [$inst getName]
       set net $output
     } elseif {[llength $flops] == 0 && [llength $ports] == 1} {
@@ -234,6 +256,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       set status "forks after $last into [llength $flops] scan inputs and [llength $ports] ports"
     }
   }
+  if {$status eq "done" && [llength $chain_spares] > 0} {
+    set status "passes through spare [join $chain_spares {, }]"
+  }
   if {$status ne "done"} {
     lappend failures "chain $chain $status"
     puts "scan_chains: chain $chain $status, after $length flops"
@@ -247,9 +272,14 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 # flops left off the chains
 set loose_flops {}
 set flop_count 0
+set spare_flops 0
 foreach pin [all_registers -edge_triggered -clock_pins] {
   set inst [[sta::sta_to_db_pin $pin] getInst]
   if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  if {[dict exists $spares [$inst getName]]} {
+    incr spare_flops
     continue
   }
   incr flop_count
@@ -257,8 +287,8 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
     lappend loose_flops [$inst getName]
   }
 }
-puts "scan_chains: [dict size $on_chain] of $flop_count flops on $chain_count chains"
-puts "scan_chains: $bank_gates bank clock gates, SE tied low"
+puts "scan_chains: [dict size $on_chain] of $flop_count flops on $chain_count chains, $spare_flops spare flops left out"
+puts "scan_chains: $bank_gates bank clock gates, SE tied low, $spare_enables spare SE pins left out"
 if {[llength $loose_flops] > 0} {
   lappend failures "[llength $loose_flops] flops are on no chain, such as [join [lrange $loose_flops 0 2] {, }]"
 }

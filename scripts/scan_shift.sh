@@ -30,6 +30,17 @@ if ! env "${trace_env[@]}" openroad -no_init -no_splash -exit "$root/scripts/sca
 fi
 grep "^scan_chains:" trace.log
 
+# Verilog gives instances and nets one name space, and Verilator refuses a
+# cell named as a net, such as a tie cell named as the net that it drives.
+clashes=$(awk '
+  $1 == "wire" { name = ($NF == ";") ? $(NF - 1) : $NF; sub(/;$/, "", name); wires[name] = 1; next }
+  NF >= 2 && $1 ~ /_ASAP7_75t_|^fakeram/ && ($2 in wires) { print $2 }
+' "$netlist")
+if [ -n "$clashes" ]; then
+  echo "scan_shift: FAIL, $(echo "$clashes" | wc -l) instances named as a net, such as $(echo "$clashes" | head -1)"
+  exit 1
+fi
+
 # cell models
 # Yosys writes a model for every cell with a Liberty function. Clock gates
 # have none there, so they get the latch model below, and cells without
