@@ -24,7 +24,7 @@ SETUP := $(SCRIPTS)/setup.tcl
 MODES := func shift
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 
-.PHONY: synth floorplan place cts route eco final views signoff picture route_picture check FORCE
+.PHONY: synth floorplan place cts route eco final views signoff picture route_picture check eco_src check-eco_function check-eco_unit_benches FORCE
 
 synth: $(SYNTH)/1_synth.v
 floorplan: $(FLOORPLAN)/2_floorplan.odb
@@ -217,7 +217,7 @@ picture: $(PLACE)/placed.png
 	pngquant --force --output doc/images/placed.png 4 $<
 
 # CI-level checks: every check runs, and the tally decides
-CHECKS := signoff_design four_state unit_benches place signoff_early floorplan_targets gating vt
+CHECKS := signoff_design four_state unit_benches place signoff_early floorplan_targets gating vt unclocked
 
 check:
 	@passed=0; failed=0; \
@@ -262,10 +262,16 @@ check-gating: $(PLACE)/3_place.odb
 check-vt: $(PLACE)/3_place.odb
 	ODB=$(PLACE)/3_place.odb $(OPENROAD) scripts/check_vt.tcl
 
+# register clock pins without a clock: the spare flops alone
+check-unclocked: $(PLACE)/3_place.odb
+	@status=0; for mode in $(MODES); do \
+	  ODB=$(PLACE)/3_place.odb MODE=$$mode $(OPENROAD) scripts/check_unclocked.tcl | grep '^check_unclocked:' || status=1; \
+	done; exit $$status
+
 # Sign-off: the layout rebuilt to GDS and its views, the signoff command
 # whole, then the project's own checks on the final database. Every check
 # runs, and the tally decides.
-SIGNOFF_CHECKS := signoff_run final_floorplan final_vt final_gating critical clock_tree views scan_shift four_state
+SIGNOFF_CHECKS := signoff_run final_floorplan final_vt final_gating final_unclocked critical clock_tree views scan_shift four_state
 FINAL_FILES := $(FINAL)/6_final.odb $(FINAL)/6_final.spef $(FINAL)/6_final.v
 
 signoff: final views
@@ -299,6 +305,11 @@ check-final_vt: $(FINAL_FILES)
 check-final_gating: $(FINAL_FILES)
 	ODB=$(FINAL)/6_final.odb $(OPENROAD) scripts/check_gating.tcl
 
+check-final_unclocked: $(FINAL_FILES)
+	@status=0; for mode in $(MODES); do \
+	  ODB=$(FINAL)/6_final.odb MODE=$$mode $(OPENROAD) scripts/check_unclocked.tcl | grep '^check_unclocked:' || status=1; \
+	done; exit $$status
+
 # stall and broadcast paths, and the clock tree, in each mode at SS and FF;
 # the bank paths and bank gate enables in function at SS and FF
 check-critical: $(FINAL_FILES)
@@ -327,3 +338,32 @@ check-views: views
 
 check-scan_shift: $(FINAL_FILES)
 	scripts/scan_shift.sh $(FINAL)/6_final.v $(BUILD_DIR)/checks/scan_final
+
+# Release 1.2.1 changes the function by eco/idle.patch, which applies to a
+# copy of the project's sources, so that rtl/ and tb/ stay those of the base.
+ECO_BUILD ?= $(CURDIR)/build/$(DESIGN)_eco
+ECO_SRC := $(ECO_BUILD)/src
+ECO_INPUTS := eco/idle.patch design.json $(sort $(wildcard rtl/*.v tb/*.v tb/*.sv tb/unit/*.v tb/unit/*.sv \
+  tests/cases/* model/* signoff/*.toml scripts/*.sh))
+
+$(ECO_SRC)/inputs.sha256: $(ECO_INPUTS) FORCE
+	$(stamp)
+$(ECO_SRC)/design.json: $(ECO_SRC)/inputs.sha256
+	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/tests $(ECO_SRC)/model $(ECO_SRC)/signoff $(ECO_SRC)/scripts
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb tests model signoff scripts design.json $(ECO_SRC)/
+	patch -s -p1 -d $(ECO_SRC) < eco/idle.patch
+
+eco_src: $(ECO_SRC)/design.json
+
+# bench, coverage and mutants of the changed function, run in the copy
+check-eco_function: $(ECO_SRC)/design.json
+	cd $(ECO_SRC) && signoff run signoff/$(DESIGN).toml -j $(NUM_CORES) --only bench,coverage,mutants --out $(ECO_BUILD)/signoff_function
+
+check-eco_unit_benches: $(ECO_SRC)/design.json
+	@cd $(ECO_SRC) && status=0; \
+	for bench in $(filter-out scripts/unit_timing.sh,$(wildcard scripts/unit_*.sh)); do \
+	  echo "-- $$bench"; \
+	  bash $$bench || status=1; \
+	done; \
+	exit $$status
