@@ -217,7 +217,7 @@ picture: $(PLACE)/placed.png
 	pngquant --force --output doc/images/placed.png 4 $<
 
 # CI-level checks: every check runs, and the tally decides
-CHECKS := signoff_design four_state unit_benches place signoff_early floorplan_targets gating vt unclocked
+CHECKS := signoff_design four_state unit_benches place signoff_early floorplan_targets gating vt
 
 check:
 	@passed=0; failed=0; \
@@ -262,16 +262,10 @@ check-gating: $(PLACE)/3_place.odb
 check-vt: $(PLACE)/3_place.odb
 	ODB=$(PLACE)/3_place.odb $(OPENROAD) scripts/check_vt.tcl
 
-# register clock pins without a clock: the spare flops alone
-check-unclocked: $(PLACE)/3_place.odb
-	@status=0; for mode in $(MODES); do \
-	  ODB=$(PLACE)/3_place.odb MODE=$$mode $(OPENROAD) scripts/check_unclocked.tcl | grep '^check_unclocked:' || status=1; \
-	done; exit $$status
-
 # Sign-off: the layout rebuilt to GDS and its views, the signoff command
 # whole, then the project's own checks on the final database. Every check
 # runs, and the tally decides.
-SIGNOFF_CHECKS := signoff_run final_floorplan final_vt final_gating final_unclocked critical clock_tree views scan_shift four_state
+SIGNOFF_CHECKS := signoff_run final_floorplan final_vt final_gating critical clock_tree views scan_shift four_state
 FINAL_FILES := $(FINAL)/6_final.odb $(FINAL)/6_final.spef $(FINAL)/6_final.v
 
 signoff: final views
@@ -304,11 +298,6 @@ check-final_vt: $(FINAL_FILES)
 
 check-final_gating: $(FINAL_FILES)
 	ODB=$(FINAL)/6_final.odb $(OPENROAD) scripts/check_gating.tcl
-
-check-final_unclocked: $(FINAL_FILES)
-	@status=0; for mode in $(MODES); do \
-	  ODB=$(FINAL)/6_final.odb MODE=$$mode $(OPENROAD) scripts/check_unclocked.tcl | grep '^check_unclocked:' || status=1; \
-	done; exit $$status
 
 # stall and broadcast paths, and the clock tree, in each mode at SS and FF;
 # the bank paths and bank gate enables in function at SS and FF

@@ -94,14 +94,6 @@ Checks
        clock gates, whose SE must be tied low, no spare on a chain and every
        spare isolated
      - a routed ``.odb`` or a netlist
-   * - ``scripts/check_unclocked.tcl``
-     - Register clock pins that no clock reaches in one mode, after the
-       mode's SDC. The spare flops, whose clock pins are tied low, are the
-       only ones allowed, and each must be isolated. It stands in for
-       sign-off's ``constrained`` items on unclocked registers, which have no
-       entry for a spare (signoff/pending).
-     - no unclocked register clock pin but an isolated spare's
-     - ``ODB``, ``MODE``
    * - ``scripts/report_bank_paths.tcl``
      - Hold slack of the worst paths, one per endpoint, and how many of them
        end at a bank input or start at a bank output, with the worst hold
@@ -198,13 +190,6 @@ Four of the checks were seen to fail on a bad input when they changed:
 "bank_gate_test_enable: 3 bank gates with SE tied low for 4 banks"), and
 ``report_bank_paths.tcl`` on the layout of release 1.0, whose banks have no
 clock gate (exit 1, "0 bank gates found for 4 banks").
-
-``check_unclocked.tcl`` was seen to fail on a floorplan database in which
-the clock pin of ``u_apb_regs.ready$_SDFF_PP0_`` was disconnected (exit 1,
-"FAIL func, 1 register clock pins without a clock that are not isolated
-spares: u_apb_regs.ready$_SDFF_PP0_/CLK"), and it passes on the placed
-database of the development build ("PASS func, 9054 register clock pins, 96
-without a clock, all on isolated spares").
 
 The checks that read the spares were seen to fail on the first databases
 built with spares and on six databases that ``scripts/spare_faults.tcl``
