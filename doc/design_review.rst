@@ -164,3 +164,16 @@ the hand-off of release 1.0.
        +2.8 ps at u_bank1, is an estimate on the typical view (runs/release_1_1.rst).
      - ``report_bank_paths.tcl`` at SS and FF in ``make signoff``, which also times each bank gate's
        enable; sign-off's ``slack`` at FF.
+   * - 18
+     - The worst hold of release 1.1 (+2.8 ps at FF, ``u_bank1`` ``wd_in[4]``) rests on the banks'
+       typical-only view, and bank 1's clock reached the bank 21 ps after its write-data register at FF:
+       the tree stage chose each bank gate's tap on the SS arrival alone and kept the last of its three
+       rounds even where an earlier one came nearer.
+     - medium
+     - Each tap is chosen by the larger of its errors at SS (late) and FF (early) against the bank's port
+       registers, every round is measured and the nearest kept, and hold repair gives the banks' clock
+       pins 10 ps more uncertainty. On the 1.2 layout every bank input holds at least 14.2 ps at FF, none
+       of the worst 100 hold endpoints is a bank input (38 in 1.1), with 2,754 hold buffers (3,011 in 1.1)
+       (runs/release_1_2.rst).
+     - The tree stage's bank lines, ``report_bank_paths.tcl`` at SS and FF in ``make signoff``, and
+       sign-off's ``slack`` at FF.

@@ -7,7 +7,9 @@ edge, and has its clocks, resets, APB and scan pins on the north edge. What the
 slot does at its ports is in the interface description, and what it computes is
 in the specification. The figures on this page are from the routed layout of
 release 1.1 (run ``release_1_1``), which is signed off, and they move with each
-layout.
+layout. Those of the spare cells and the sign-off figures of release 1.2 are
+from run ``release_1_2``, whose port and view figures were not read into this
+page again.
 
 Outline and placement
 ---------------------
@@ -237,6 +239,83 @@ slot's share. The drop from the top's supply to the slot's M9 straps must stay
 within the rest, 1.98% on VDD and 2.00% on VSS. The slot draws 53.3 mW on the
 workload at TT, 24.5 mW of it in the banks (61.1 and 28.4 mW in release 1.0).
 
+Spare cells
+-----------
+
+From release 1.2 the base layers hold spare cells, so that a late change of the
+function can be made in metal and vias alone, without new base masks for the
+twelve slots. They lie in 48 clusters on a regular grid of 8 columns and 6 rows
+over the core, 20.90 um by 21.24 um apart. A cluster whose grid point falls on a
+bank, its halo or the hold buffer band in front of its pins moves along its row
+into the strip between the bank and the core edge, which the stream units
+occupy; eight clusters are placed so. No point of any row lies more than 17.9 um
+from the centre of a cluster (at 151.4, 108.1 um, between the two east banks).
+
+The grid was laid over the placement of release 1.1 (run ``release_1_1``,
+``scripts/spare_grid.tcl``): the rows hold 19,119.5 um² of sites, of which the
+placed cells filled 10,633.1 um² (55.6%), and a 10 um square at each grid point
+off the banks was 53% to 63% full. A cluster adds 2.4 um² to such a square.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell (LVT)
+     - In a cluster
+     - In all clusters
+   * - INVx1, INVx3
+     - 1 each
+     - 96
+   * - BUFx2, BUFx4
+     - 1 each
+     - 96
+   * - NAND2xp5, NOR2xp33
+     - 2 each
+     - 192
+   * - NAND3xp33, NOR3xp33
+     - 1 each
+     - 96
+   * - AOI21xp5, OAI21xp5, AOI22xp5, OAI22xp5
+     - 1 each
+     - 192
+   * - XOR2xp5, XNOR2xp5
+     - 1 each
+     - 96
+   * - ICGx1 (clock gate)
+     - 1
+     - 48
+   * - SDFHx1 (the design's scan flop)
+     - 2
+     - 96
+   * - TIELOx1
+     - 3
+     - 144
+   * - Total
+     - 22
+     - 1,056 cells, 114.07 um²
+
+Every input of a spare, the clock, scan enable and scan data pins of the flops
+and the clock gate included, is on one of its cluster's three tie-low cells,
+and every output is open. The cells are named ``ecospare_c<column>_r<row>_``
+followed by the kind and a number (``ecospare_c3_r2_nor2xp33_2``), the tie cells
+``ecospare_c<column>_r<row>_tie<n>`` and their nets the same with ``_low``
+added. No other cell has that prefix. The stream output's skid registers
+(``u_stream_out.spare_*``) and its clock gate ``u_stream_out.u_spare_gate`` are
+working cells of the design and are not spares. The flow places the clusters in
+the floorplan stage (``flow/scripts/spares.tcl``), fixed and marked do-not-touch,
+so that placement, the clock tree and repair work around them. The spares are
+in no scan chain, on no clock tree and take no hold buffer, since no timing path
+passes through them. The project's own checks count them apart from the
+design's cells and fail on a spare that is not isolated (Own sign-off checks).
+
+The set is sized by the change that release 1.2.1 makes in metal, STATUS.IDLE
+and the new ID version: three flops (one core_clk register and a two-flop
+synchronizer) and 12 to 16 gates, with two inverters more for the flops' inverted
+outputs, spread over the two or three clusters nearest the registers that they
+read. A cluster carries two flops and 17 gates, so any change of that size has
+spares of every kind within one cluster pitch of its logic. On the layout of
+release 1.2 (run ``release_1_2``) the spares are 1.2% of the 85,811 cells and
+1.0% of the 11,361.7 um² of cell area.
+
 Estimates and open items
 ------------------------
 
@@ -246,8 +325,8 @@ the slot, the banks' share of power and of the IR drop (4 mW each), and the
 load of the banks' clock pins on the tree. None of the port figures or clock
 insertion extremes given on this page passes through a bank.
 
-Release 1.1 is signed off: ``signoff run --release`` gave SIGNOFF PASS on the
-clean build of run ``release_1_1``. What sign-off does not cover: DRC ran on 51 of
+Releases 1.1 and 1.2 are signed off: ``signoff run --release`` gave SIGNOFF
+PASS on the clean builds of runs ``release_1_1`` and ``release_1_2``. What sign-off does not cover: DRC ran on 51 of
 252 windows, the kit has no antenna rules, and LVS was traced without a device
 deck. The stall and broadcast paths meet setup and hold in both modes at SS and
 FF with no timing exception on them (``scripts/report_critical.tcl``).
@@ -255,8 +334,10 @@ FF with no timing exception on them (``scripts/report_critical.tcl``).
 Each bank is clocked through its own clock gate (an ICGx8DC beside the bank),
 open only in a cycle that reads or writes the bank, in function and in shift
 alike; its test enable is tied low, and no scan flop lies behind it. The top
-sees no difference at the pins. The worst hold path of the slot ends at a
-bank's data input (+2.8 ps at FF on the banks' typical view).
+sees no difference at the pins. In release 1.1 the worst hold path of the slot
+ended at a bank's data input (+2.8 ps at FF on the banks' typical view). In
+release 1.2 every bank input holds at least 14.2 ps at FF, and the worst hold,
++9.8 ps, is not a bank path.
 
 Views
 -----

@@ -61,3 +61,7 @@ release_1_1_global,013fdb0,global_route,-1.9,-10.7,14.8,0,,,84894,343 more hold 
 release_1_1_detail,013fdb0,detail_route,10.8,0.0,2.8,0,0,11255.1,84894,65 min detailed route; ECO found nothing; 3011 hold cells; shift setup +669.7 hold +13.2 (flow's final report)
 signoff_release_1_1_record,ff18b3e,signoff,10.8,,2.8,0,0,11255.1,84894,signoff run --record on the release 1.1 build: SIGNOFF PASS 28 checks; power 53.31 mW; clock slew 42.7 ps; skew 68.7 ps; IR 1.02%
 rebuild_1_0,a9dbd75,detail_route,12.0,0.0,8.2,0,0,11641.8,86324,clean clone of a9dbd75 on this machine: make final views 111 min; equal to release; bank inputs 18 of the worst 100 hold endpoints at FF
+release_1_2_tree,b4cc11e,cts,-7.5,-231.2,13.6,,,11319.2,85384,spares in the base; bank taps at SS and FF; 2574 hold buffers; banks 0.7 to 15.3 ps early against their port registers
+release_1_2_global,b4cc11e,global_route,-2.6,,15.0,0,,,84755,180 more hold buffers
+release_1_2_detail,b4cc11e,detail_route,8.5,0.0,9.8,0,0,11361.7,85811,59 min detailed route; ECO found nothing; 2754 hold buffers; shift setup +654.7 hold +13.0 (flow's final report)
+signoff_release_1_2_record,b8853fe,signoff,8.5,,9.8,0,0,11361.7,85811,signoff run --record on the release 1.2 build: SIGNOFF PASS 28 checks; power 53.37 mW; clock slew 45.3 ps; port skew 43.2 ps; IR 1.02%; bank inputs at least 14.2 ps at FF

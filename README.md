@@ -12,10 +12,38 @@ make up the slot. The chip places twelve of them.
 
 ![routed slot](doc/images/routed.png)
 
-The picture is the routed layout of release 1.1 (run `release_1_1`), with
+The picture is the routed layout of release 1.2 (run `release_1_2`), with
 the banks in the four corners and the lanes between them.
 
 ## State
+
+**Release 1.2 is commit 4c3fb00, and it is signed off.** It keeps the
+function, ports and outline of release 1.1 and every one of its targets, and
+adds 48 clusters of spare cells (1,056 cells, 114.07 um², 1.2% of the cells)
+to the base layers for metal-only changes (doc/integration.rst, Spare
+cells). It also chooses the bank gates' clock taps at SS and FF together, so
+that every bank input now holds at least 14.2 ps at FF (1.1: +2.8 ps) and
+none of the worst 100 hold endpoints is a bank input (1.1: 38). A clean
+clone of commit b4cc11e with an empty build folder and an empty HOME ran
+`make signoff NUM_CORES=12 SIGNOFF_FLAGS=--record` (run `release_1_2`); the
+clone was moved to b8853fe before the sign-off step, which changes no input
+of a build stage. `signoff run --record` gave SIGNOFF PASS with 28 checks
+passed, and its runs/signoff.csv is commit 4c3fb00. `signoff run --release`
+on the same build, from a clean clone of 4c3fb00, gave SIGNOFF PASS with 29
+checks passed.
+`git diff ff18b3e -- rtl tb` is empty. `signoff/pending` is empty. Every
+figure below for 1.2 comes from that build and those runs
+(runs/release_1_2.rst), whose base-layer digest is recorded there for the
+metal-only release to come.
+
+**Release 1.2.1 is open.** Its change, STATUS bit 1 IDLE and the ID version
+0x02, is stated in the specification (Idle status) and the interface
+description, and written as eco/idle.patch, which `make eco_src` applies to a
+copy of rtl/ and tb/. `make check-eco_function` runs sign-off's bench,
+coverage and mutants in that copy: 16 of 16 bench runs, 100% lines and
+branches, mutants 29 of 30 and 20 of 20 (survivor 5 as in 1.1). The ECO on the
+spare cells, its sign-off with a `[frozen]` table, and the release are not
+done.
 
 **Release 1.1 is commit ff18b3e, and it is signed off.** It lowers the power
 of sign-off's workload at TT from 61.10 mW to 53.31 mW (target 56.0 mW) and
@@ -34,6 +62,14 @@ enable is tied low by design, for loose SE pins. The check was corrected
 `scan_shift` passed. `signoff/pending` is empty. Every figure below for 1.1
 comes from that build and those runs (runs/release_1_1.rst).
 
+Each release stays buildable from its own commit in an empty build folder:
+`git checkout 4c3fb00` (1.2), `ff18b3e` (1.1) or `a9dbd75` (1.0), then
+`make signoff NUM_CORES=12`, and `signoff run signoff/mmse_slot.toml
+--release` judges the build against that commit's record. A rebuild of 1.2
+must also give the base-layer digest in runs/release_1_2.rst
+(`ODB=build/mmse_slot/final/6_final.odb openroad -no_init -no_splash -exit
+scripts/base_digest.tcl`).
+
 **Release 1.0 is commit a9dbd75** (run `release`, runs/release_1_0.rst). It
 stays buildable: `git checkout a9dbd75; make signoff NUM_CORES=12` rebuilds it
 in an empty build folder, and `signoff run signoff/mmse_slot.toml --release`
@@ -43,32 +79,32 @@ minutes) and came out as the release build did: setup +12.0 ps at SS, hold
 +8.2 ps at FF, 86,324 cells, 11,641.8 um². The sign-off command was not run
 on that rebuild.
 
-| Target | Limit | Release 1.0 (`release`) | Release 1.1 (`release_1_1`) | From |
-|---|---|---|---|---|
-| Power on the workload, TT | at most 56.0 mW for 1.1 | 61.10 mW (banks 28.39, clock 8.96) | 53.31 mW (banks 24.46, clock 6.11) | sign-off `power` |
-| core_clk setup, SS | slack >= 0 at 909 ps | +12.0 ps (func), +647.4 ps (shift) | +10.8 ps (func), +669.7 ps (shift) | sign-off `slack` |
-| Hold, FF | slack >= 0 | +8.2 ps at a bank input (func and shift; estimate) | +2.8 ps at a bank input (func and shift; estimate) | sign-off `slack` |
-| Bank paths' share of the worst 100 hold paths, FF | | 18 end at a bank input, none starts at a bank output (`rebuild_1_0`) | 38 end at a bank input, none starts at a bank output | `report_bank_paths.tcl` |
-| Bank gate enables, SS / FF | slack >= 0 | no bank gate | setup at least +173.7 / +473.2 ps, hold at least +191.4 / +93.5 ps | `report_bank_paths.tcl` |
-| Stall paths, SS / FF, setup and hold (5% derate, CRPR) | >= 0, no exception | setup +91 ps SS, hold +143 ps FF (func); 151 endpoints | setup +174 ps SS, hold +94 ps FF (func); 155 endpoints | `report_critical.tcl` |
-| Broadcast paths, SS / FF, setup and hold (5% derate, CRPR) | >= 0, no exception | setup +461 ps SS, hold +41 ps FF (func); 136 endpoints | setup +411 ps SS, hold +51 ps FF (func); 136 endpoints | `report_critical.tcl` |
-| Clock pin slew, TT | at most 60 ps, 10 ps spare | 34.8 ps | 42.7 ps | sign-off `clocks` |
-| Port register skew, core_clk, SS | at most 45.5 ps | 26.9 ps | 36.2 ps | sign-off `clocks` |
-| core_clk insertion and skew, SS | | mean 298.5 ps, skew 66.3 ps | mean 303.6 ps, skew 68.7 ps | sign-off `clocks` |
-| Static IR drop | at most 3% | VDD 1.19%, VSS 1.16% | VDD 1.02%, VSS 1.00% | sign-off `ir` |
-| DRC, LVS, routing | clean | clean | clean (DRC on 51 of 252 windows; no antenna rules in the kit; LVS traced, no device deck) | sign-off |
-| Final netlist against the RTL | proved | 0 registers differ (673 of 27,301 compare points by 20,000 random cycles) | 0 registers differ (756 of 27,305 compare points by 20,000 random cycles) | sign-off `rtl` |
-| Cycles per four-iteration CG problem | at most 600 | 454 | 454 | sign-off `bench` |
-| Cell area | not above 11,641.8 um² | 11,641.8 um² | 11,255.1 um² | sign-off |
-| Cells, synthesized / routed | 150,000 allowed | 78,844 / 86,324 | 78,571 / 84,894 | sign-off |
-| Hold buffers / clock tree cells | | 2,851 / 3,417 | 3,011 / 1,829 | `power_breakdown.py` |
-| Outline | at most 22,600 um², 1.3:1 | 171.504 x 131.760 um, 22,597 um² | the same | sign-off `goals` |
-| Utilization, floorplan / placed | 56%, at most 70% | 55.7% / 61.7% | 55.5% / 59.9% | `check_floorplan.tcl` |
-| SLVT share | at most 28% | 3.36% | 2.11% | `check_vt.tcl` |
-| Flops behind clock gates | at least 85% | 98.96% | 98.96% | `check_gating.tcl` |
-| Scan | 8 chains, none broken | 8 chains, 8,954 flops, shift passes | 8 chains, 8,954 flops, shift passes | `scan_shift.sh` |
-| Hand-off views | agree with the block | agree (the record said within 0.3 ps; its own table shows 0.6 ps at `scan_out[0]`) | agree; timing within 0.7 ps (2 ps allowed) | `check_views.py` |
-| Bench, coverage, mutants | pass; 90% lines and branches | 100% / 100%, mutants 29 of 30 and 20 of 20 | 100% / 100%, mutants 29 of 30 and 20 of 20 | sign-off |
+| Target | Limit | Release 1.0 (`release`) | Release 1.1 (`release_1_1`) | Release 1.2 (`release_1_2`) | From |
+|---|---|---|---|---|---|
+| Power on the workload, TT | at most 56.0 mW for 1.1 | 61.10 mW (banks 28.39, clock 8.96) | 53.31 mW (banks 24.46, clock 6.11) | 53.37 mW (banks 24.46, clock 6.14) | sign-off `power` |
+| core_clk setup, SS | slack >= 0 at 909 ps | +12.0 ps (func), +647.4 ps (shift) | +10.8 ps (func), +669.7 ps (shift) | +8.5 ps (func), +654.7 ps (shift) | sign-off `slack` |
+| Hold, FF | slack >= 0 | +8.2 ps at a bank input (func and shift; estimate) | +2.8 ps at a bank input (func and shift; estimate) | +9.8 ps at a scan link (func and shift); bank inputs at least +14.2 ps (estimate) | sign-off `slack` |
+| Bank paths' share of the worst 100 hold paths, FF | | 18 end at a bank input, none starts at a bank output (`rebuild_1_0`) | 38 end at a bank input, none starts at a bank output | none ends at a bank input or starts at a bank output | `report_bank_paths.tcl` |
+| Bank gate enables, SS / FF | slack >= 0 | no bank gate | setup at least +173.7 / +473.2 ps, hold at least +191.4 / +93.5 ps | setup at least +258.7 / +529.4 ps, hold at least +197.6 / +100.6 ps | `report_bank_paths.tcl` |
+| Stall paths, SS / FF, setup and hold (5% derate, CRPR) | >= 0, no exception | setup +91 ps SS, hold +143 ps FF (func); 151 endpoints | setup +174 ps SS, hold +94 ps FF (func); 155 endpoints | setup +207 ps SS, hold +92 ps FF (func) | `report_critical.tcl` |
+| Broadcast paths, SS / FF, setup and hold (5% derate, CRPR) | >= 0, no exception | setup +461 ps SS, hold +41 ps FF (func); 136 endpoints | setup +411 ps SS, hold +51 ps FF (func); 136 endpoints | setup +429 ps SS, hold +58 ps FF (func) | `report_critical.tcl` |
+| Clock pin slew, TT | at most 60 ps, 10 ps spare | 34.8 ps | 42.7 ps | 45.3 ps | sign-off `clocks` |
+| Port register skew, core_clk, SS | at most 45.5 ps | 26.9 ps | 36.2 ps | 43.2 ps | sign-off `clocks` |
+| core_clk insertion and skew, SS | | mean 298.5 ps, skew 66.3 ps | mean 303.6 ps, skew 68.7 ps | mean 305.4 ps, skew 77.3 ps | sign-off `clocks` |
+| Static IR drop | at most 3% | VDD 1.19%, VSS 1.16% | VDD 1.02%, VSS 1.00% | VDD 1.02%, VSS 1.00% | sign-off `ir` |
+| DRC, LVS, routing | clean | clean | clean (DRC on 51 of 252 windows; no antenna rules in the kit; LVS traced, no device deck) | clean (the same coverage) | sign-off |
+| Final netlist against the RTL | proved | 0 registers differ (673 of 27,301 compare points by 20,000 random cycles) | 0 registers differ (756 of 27,305 compare points by 20,000 random cycles) | 0 registers differ (674 of 27,305 compare points by 20,000 random cycles) | sign-off `rtl` |
+| Cycles per four-iteration CG problem | at most 600 | 454 | 454 | 454 | sign-off `bench` |
+| Cell area | not above 11,641.8 um² | 11,641.8 um² | 11,255.1 um² | 11,361.7 um², spares included | sign-off |
+| Cells, synthesized / routed | 150,000 allowed | 78,844 / 86,324 | 78,571 / 84,894 | 78,571 / 85,811 (1,056 spares) | sign-off |
+| Hold buffers / clock tree cells | | 2,851 / 3,417 | 3,011 / 1,829 | 2,754 / 1,855 | `power_breakdown.py` |
+| Outline | at most 22,600 um², 1.3:1 | 171.504 x 131.760 um, 22,597 um² | the same | the same | sign-off `goals` |
+| Utilization, floorplan / placed | 56%, at most 70% | 55.7% / 61.7% | 55.5% / 59.9% | 55.5% / 59.9% without spares, 56.0% / 60.4% with them | `check_floorplan.tcl` |
+| SLVT share | at most 28% | 3.36% | 2.11% | 3.75% | `check_vt.tcl` |
+| Flops behind clock gates | at least 85% | 98.96% | 98.96% | 98.96% (96 spare flops left out) | `check_gating.tcl` |
+| Scan | 8 chains, none broken | 8 chains, 8,954 flops, shift passes | 8 chains, 8,954 flops, shift passes | 8 chains, 8,954 flops, spares in no chain, shift passes | `scan_shift.sh` |
+| Hand-off views | agree with the block | agree (the record said within 0.3 ps; its own table shows 0.6 ps at `scan_out[0]`) | agree; timing within 0.7 ps (2 ps allowed) | agree; timing within 0.7 ps (at `scan_out[0]`) | `check_views.py` |
+| Bench, coverage, mutants | pass; 90% lines and branches | 100% / 100%, mutants 29 of 30 and 20 of 20 | 100% / 100%, mutants 29 of 30 and 20 of 20 | 100% / 100%, mutants 29 of 30 and 20 of 20 | sign-off |
 
 Sign-off's timing applies the SDC's derates (cell and net delays 5% late
 and early, the banks' cells 10%) with clock reconvergence pessimism removal.
@@ -104,8 +140,10 @@ specification's latency bounds hold for four lanes only.
 Closed: the specification and interface description, the reference model and
 its vectors, the RTL, the top-level testbench with mutants and coverage, the
 constraints of both modes, the flow from synthesis to GDS and hand-off views
-with `make`, the integration notes, the sign-off of release 1.0, and release
-1.1 with its power target. Open: nothing in `signoff/pending`. Not checked by
+with `make`, the integration notes, the sign-off of release 1.0, release
+1.1 with its power target, and release 1.2 with its spare cells and the bank
+tap choice. Open: release 1.2.1 (the ECO on the spares, its sign-off and
+release); nothing in `signoff/pending`. Not checked by
 sign-off or the own checks: DRC outside the 51 sampled windows, antennas (the
 kit has no rules), LVS at device level (the kit has no deck), and anything
 through the banks beyond their typical-only view, whose figures are
@@ -116,7 +154,7 @@ estimates.
 The project needs the machine's `signoff` command (the sign-off: only SIGNOFF
 PASS counts as signed off), OpenROAD and OpenROAD-flow-scripts ($FLOW_HOME, with
 its ASAP7 platform and fakeram), Yosys with read_slang, Verilator, Icarus
-Verilog, KLayout and Python 3.
+Verilog, KLayout, Python 3 and patch.
 
 ## Use
 
@@ -129,9 +167,12 @@ Verilog, KLayout and Python 3.
 `signoff`, the unit benches, the four-state simulation, the flow through
 placement, `signoff run --early` on the placed database, and the floorplan,
 clock gating and Vt checks (13 to 21 minutes). `make signoff NUM_CORES=12`
-took 148 minutes for release 1.1 from an empty build folder, with up to
-27 GB: 65 minutes in detailed route, about 20 in the sign-off run and
-about 40 in the own checks. Build results go to `build/`.
+took 138 minutes for release 1.2 (148 for release 1.1) from an empty build
+folder, with up to 28 GB: 59 minutes in detailed route, about 20 in the
+sign-off run and about 30 in the own checks. Build results go to `build/`.
+
+    make eco_src              # release 1.2.1's sources: eco/idle.patch on a copy of rtl/ and tb/
+    make check-eco_function   # sign-off's bench, coverage and mutants on that copy
 
 A release is two sign-off runs on one build, since a run that writes the
 record cannot also apply the release bars:
@@ -151,6 +192,7 @@ record cannot also apply the release bars:
 | tests/cases/ | vectors written by the model |
 | constraints/ | SDC by mode |
 | flow/ | synthesis settings and the OpenROAD stages |
+| eco/ | release 1.2.1's change of the function, as a patch on rtl/ and tb/ |
 | scripts/ | unit benches and the project's own checks |
 | signoff/ | sign-off configuration, locked limits and open items |
 | runs/ | run table and run records |
