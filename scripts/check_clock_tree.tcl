@@ -406,12 +406,7 @@ dict for {name limit} $clock_limits {
   incr failures [llength $over]
 }
 
-set problems [dict get $isolation problems]
-if {[llength $problems] > 0} {
-  puts "check_clock_tree: FAIL, spare cells not isolated, [spare_fault_text $isolation]"
-} else {
-  puts "check_clock_tree: PASS, [dict size $spares] spare cells, all isolated"
-}
+set isolated_failed [spare_verdict check_clock_tree $spares $isolation]
 
 set judged [concat [dict keys $limits] [expr {[dict size $clock_limits] > 0 ? "the SDC's clock path slew" : ""}]]
 if {$failures > 0} {
@@ -423,4 +418,4 @@ if {[llength $judged] == 0} {
 } else {
   puts "check_clock_tree: PASS, within [join $judged {, }] in mode $mode at $corner"
 }
-exit [expr {[llength $problems] > 0}]
+exit $isolated_failed

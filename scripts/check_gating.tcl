@@ -157,14 +157,7 @@ set live [llength [lsearch -all [dict values $sources] 1]]
 puts [format "check_gating: %d of %d flops behind %d live clock gates (%.2f%%), %d spare flops left out" \
   $gated $flops $live $share $spare_flops]
 
-set failed 0
-set problems [dict get $isolation problems]
-if {[llength $problems] > 0} {
-  puts "check_gating: FAIL, spare cells not isolated, [spare_fault_text $isolation]"
-  set failed 1
-} else {
-  puts "check_gating: PASS, [dict size $spares] spare cells, all isolated"
-}
+set failed [spare_verdict check_gating $spares $isolation]
 if {$share < $limit_pct} {
   puts [format "check_gating: FAIL, %.2f%% of flops gated, below the limit of %s%%" $share $limit_pct]
   exit 1

@@ -109,14 +109,7 @@ puts "check_vt: cells by flavour: [join $figures {, }]"
 puts [format "check_vt: SLVT %d of %d cells (%.2f%%), fill, decap, tap and spare cells excluded" $slvt $logic_total $share]
 puts [format "check_vt: SLVT %d of %d cells (%.2f%%), fill, decap and tap cells included, spare cells excluded" $slvt_all $all_total $share_all]
 
-set failed 0
-set problems [dict get $isolation problems]
-if {[llength $problems] > 0} {
-  puts "check_vt: FAIL, spare cells not isolated, [spare_fault_text $isolation]"
-  set failed 1
-} else {
-  puts "check_vt: PASS, [dict size $spares] spare cells, all isolated"
-}
+set failed [spare_verdict check_vt $spares $isolation]
 if {$share > $limit_pct} {
   puts [format "check_vt: FAIL, SLVT share %.2f%% is over the limit of %s%%" $share $limit_pct]
   exit 1

@@ -140,3 +140,13 @@ proc spare_fault_text {isolation} {
   }
   return "[llength $problems] faults, such as [join [lrange $problems 0 2] {, }]"
 }
+
+# prints the isolation verdict of a check and returns 1 when it fails
+proc spare_verdict {check spares isolation} {
+  if {[llength [dict get $isolation problems]] > 0} {
+    puts "$check: FAIL, spare cells not isolated, [spare_fault_text $isolation]"
+    return 1
+  }
+  puts "$check: PASS, [dict size $spares] spare cells, all isolated"
+  return 0
+}
