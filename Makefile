@@ -24,7 +24,7 @@ SETUP := $(SCRIPTS)/setup.tcl
 MODES := func shift
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 
-.PHONY: synth floorplan place cts route eco final views signoff picture route_picture check eco_src check-eco_function check-eco_unit_benches FORCE
+.PHONY: synth floorplan place cts route eco final views signoff picture route_picture check eco_src eco_synth check-eco_function check-eco_unit_benches FORCE
 
 synth: $(SYNTH)/1_synth.v
 floorplan: $(FLOORPLAN)/2_floorplan.odb
@@ -333,17 +333,24 @@ check-scan_shift: $(FINAL_FILES)
 ECO_BUILD ?= $(CURDIR)/build/$(DESIGN)_eco
 ECO_SRC := $(ECO_BUILD)/src
 ECO_INPUTS := eco/idle.patch design.json $(sort $(wildcard rtl/*.v tb/*.v tb/*.sv tb/unit/*.v tb/unit/*.sv \
-  tests/cases/* model/* signoff/*.toml scripts/*.sh))
+  tests/cases/* model/* signoff/*.toml scripts/*.sh flow/*.mk flow/*.sh flow/*.tcl constraints/*.sdc))
 
 $(ECO_SRC)/inputs.sha256: $(ECO_INPUTS) FORCE
 	$(stamp)
 $(ECO_SRC)/design.json: $(ECO_SRC)/inputs.sha256
-	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/tests $(ECO_SRC)/model $(ECO_SRC)/signoff $(ECO_SRC)/scripts
+	rm -rf $(addprefix $(ECO_SRC)/,rtl tb tests model signoff scripts flow constraints)
 	mkdir -p $(ECO_SRC)
-	cp -r rtl tb tests model signoff scripts design.json $(ECO_SRC)/
+	cp -r rtl tb tests model signoff scripts flow constraints design.json $(ECO_SRC)/
 	patch -s -p1 -d $(ECO_SRC) < eco/idle.patch
 
 eco_src: $(ECO_SRC)/design.json
+
+# the changed RTL synthesized as the base was, for sign-off's equiv
+$(ECO_BUILD)/synth/1_synth.v: $(ECO_SRC)/design.json
+	BUILD_DIR=$(ECO_BUILD) $(ECO_SRC)/flow/synth.sh > $(ECO_BUILD)/synth.log 2>&1 \
+	  || { tail -n 30 $(ECO_BUILD)/synth.log; exit 1; }
+
+eco_synth: $(ECO_BUILD)/synth/1_synth.v
 
 # bench, coverage and mutants of the changed function, run in the copy
 check-eco_function: $(ECO_SRC)/design.json
