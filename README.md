@@ -41,9 +41,12 @@ metal-only release to come.
 description, and written as eco/idle.patch, which `make eco_src` applies to a
 copy of rtl/ and tb/. `make check-eco_function` runs sign-off's bench,
 coverage and mutants in that copy: 16 of 16 bench runs, 100% lines and
-branches, mutants 29 of 30 and 20 of 20 (survivor 5 as in 1.1). The ECO on the
-spare cells, its sign-off with a `[frozen]` table, and the release are not
-done.
+branches, mutants 29 of 30 and 20 of 20 (survivor 5 as in 1.1). The
+netlist change is eco/idle_change.tcl, and flow/scripts/eco_spares.tcl maps it
+onto 20 spares (17 gates, 3 flops) of release 1.2's final database, but its
+incremental detailed route has not finished in any trial (runs/eco_1_2_1_first.rst).
+The ECO database, its sign-off with a `[frozen]` table, and the release are
+not done.
 
 **Release 1.1 is commit ff18b3e, and it is signed off.** It lowers the power
 of sign-off's workload at TT from 61.10 mW to 53.31 mW (target 56.0 mW) and
