@@ -37,13 +37,14 @@ base pwrite port apb_pwrite
 # core idle register
 # core_idle_d = ~core_reset & stall & ~sol_tvalid & ~|slot_used, where
 # sol_tvalid outside reset is the skid's output register out_valid.
-# The stall register drives the global stall, and out_valid sits at the
-# east edge and drives sol_tvalid, so each is read through a buffer beside
-# it that carries the long wire.
+# The stall register drives the global stall, the core reset register the
+# core's reset, and out_valid sits at the east edge and drives sol_tvalid,
+# so each is read through a buffer beside it that carries the long wire.
 gate NAND3xp33 {A slot_used0_n B slot_used1_n C slot_used2_n Y core_idle_slot_used}
 gate BUFx2 {A out_valid_n Y core_idle_out_valid_n}
 gate BUFx2 {A stall_n Y core_idle_stall_n}
-gate NAND2xp5 {A core_idle_out_valid_n B core_reset_n Y core_idle_blocked}
+gate BUFx2 {A core_reset_n Y core_idle_reset_n}
+gate NAND2xp5 {A core_idle_out_valid_n B core_idle_reset_n Y core_idle_blocked}
 gate NOR3xp33 {A core_idle_slot_used B core_idle_blocked C core_idle_stall_n Y core_idle_d}
 flop core_idle SDFHx1 core_clk {D core_idle_d QN core_idle_n}
 

@@ -66,3 +66,23 @@ database against release 1.2's, the timing of the new paths, the proof on a
 routed ECO, and sign-off with a ``[frozen]`` table. The used spares keep their
 ``ecospare_`` names, so the own checks' isolation verdict will also need the
 list of spares that a change takes before it can judge an ECO database.
+
+Later trial (eco11)
+-------------------
+
+After these trials the script was changed: the base's access points are
+cleared before the held nets go back, a net that the router still reports is
+released and routed again for at most two rounds, and the stall, core reset
+and out_valid registers are read through spare buffers beside them. The
+trial ``eco11`` on a copy of the same database then completed in 15 minutes
+at three cores (about 12 GB): 21 spares (18 gates, 3 flops), detailed route
+with 0 violations, 94 of 84,994 nets changed in the DEF, the base-layer digest
+equal to release 1.2's (366,339 instances, sha256 846f3dfc...9481), and
+``eco/prove_idle.sh`` PASS on the five changed register inputs. M1 changes by
+the enclosures of the new V1 vias (0.0275 um² in 160 pieces); M8, M9 and every
+base layer are unchanged. With the mode SDC and ``eco/idle_change.sdc``, the
+block's worst setup stays +8.5 ps at SS and hold +9.8 ps at FF in func, and the
+new paths meet setup and hold with at least +13.5 ps. Not run on it: the
+sign-off command (it needs the ECO's configuration, the crossing entry and the
+list of used spares for the own checks), DRC, the bench on the ECO netlist and
+scan shift.

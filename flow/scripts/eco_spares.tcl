@@ -242,10 +242,12 @@ proc mean {points} {
 }
 
 # The mean of the pins on a cell's nets, each new cell counted at its
-# place and a flop's clock at its nearest leaf. A base net brings all its
-# pins, so that a cell that taps a base net stays close to it.
-proc cell_target {index places} {
-  lassign [lindex $::cells $index] type - - clock pins
+# place. A base net brings all its pins, so that a cell that taps a base
+# net stays close to it. A flop's clock pin stands at its nearest leaf and
+# weighs as much as all its other pins, because a long branch on a leaf
+# slows the registers that the leaf already clocks.
+proc cell_target {index places {with_clock 1}} {
+  lassign [lindex $::cells $index] type name kind clock pins
   set points {}
   foreach {pin label} $pins {
     set others {}
@@ -262,8 +264,9 @@ proc cell_target {index places} {
     }
     lappend points {*}$others
   }
-  if {$type eq "flop"} {
-    lappend points [lindex [nearest_leaf $clock {*}[lindex $places $index]] 0 2]
+  if {$type eq "flop" && $with_clock} {
+    set leaf [lindex [nearest_leaf $clock {*}[lindex $places $index]] 0 2]
+    lappend points {*}[lrepeat [llength $points] $leaf]
   }
   return [mean $points]
 }
@@ -280,10 +283,55 @@ for {set pass 0} {$pass < 200} {incr pass} {
   }
 }
 
-# spare choice
-# The pair of cell and free spare that lie closest is taken first, until
-# every cell has its spare.
+# synchronizer pairs
+# A flop fed by another new flop of its clock is a synchronizer's second
+# stage. Both stages take two flops of one cluster, the one nearest their
+# places, so that the pair shares a leaf and the wire between them stays
+# short.
 set chosen [dict create]
+set paired {}
+for {set index 0} {$index < [llength $cells]} {incr index} {
+  lassign [lindex $cells $index] type name kind clock pins
+  if {$type ne "flop"} {
+    continue
+  }
+  for {set first 0} {$first < [llength $cells]} {incr first} {
+    lassign [lindex $cells $first] first_type first_name first_kind first_clock first_pins
+    if {$first_type ne "flop" || $first_clock ne $clock || $first_kind ne $kind
+        || [dict get $first_pins QN] ne [dict get $pins D]} {
+      continue
+    }
+    lassign [mean [list [lindex $places $first] [lindex $places $index]]] x y
+    set clusters [dict create]
+    foreach inst [dict get $free $kind] {
+      regexp {^ecospare_(c\d+_r\d+)_} [$inst getName] -> cluster
+      dict lappend clusters $cluster $inst
+    }
+    set best ""
+    dict for {cluster members} $clusters {
+      if {[llength $members] < 2} {
+        continue
+      }
+      lassign [mean [list [centre [lindex $members 0]] [centre [lindex $members 1]]]] cluster_x cluster_y
+      set distance [expr {hypot($cluster_x - $x, $cluster_y - $y)}]
+      if {$best eq "" || $distance < [lindex $best 1]} {
+        set best [list [lrange $members 0 1] $distance]
+      }
+    }
+    if {$best eq ""} {
+      error "eco_spares: no cluster has two free $kind for [lindex $cells $first 1] and [lindex $cells $index 1]"
+    }
+    lassign [lindex $best 0] first_inst second_inst
+    dict set chosen $first $first_inst
+    dict set chosen $index $second_inst
+    lappend paired $first $index
+    dict set free $kind [lsearch -all -inline -not -exact [lsearch -all -inline -not -exact [dict get $free $kind] $first_inst] $second_inst]
+  }
+}
+
+# spare choice
+# The pair of cell and free spare that lie closest is taken next, until
+# every cell has its spare.
 while {[dict size $chosen] < [llength $cells]} {
   set best ""
   for {set index 0} {$index < [llength $cells]} {incr index} {
@@ -309,11 +357,15 @@ for {set index 0} {$index < [llength $cells]} {incr index} {
   lappend spare_places [centre [dict get $chosen $index]]
 }
 
-# Once every cell sits on a spare, a cell moves to a free spare of its kind
-# that lies nearer the mean of its pins, until none does.
+# Once every cell sits on a spare, a cell other than a synchronizer's
+# stage moves to a free spare of its kind that lies nearer the mean of its
+# pins, until none does.
 for {set pass 0} {$pass < 20} {incr pass} {
   set moved 0
   for {set index 0} {$index < [llength $cells]} {incr index} {
+    if {$index in $paired} {
+      continue
+    }
     lassign [cell_target $index $spare_places] x y
     set kind [lindex $cells $index 2]
     set current [dict get $chosen $index]
@@ -390,7 +442,7 @@ dict for {index leaf} $flop_leaves {
   set source $index
   for {set step 0} {$step < [llength $cells]} {incr step} {
     set driver ""
-    dict for {other -} $flop_leaves {
+    foreach other [dict keys $flop_leaves] {
       if {[lindex $cells $other 3] eq [lindex $cells $source 3] \
           && [dict get [lindex $cells $other 4] QN] eq [dict get [lindex $cells $source 4] D]} {
         set driver $other
@@ -433,8 +485,8 @@ dict for {index inst} $chosen {
     connect_pin [$inst findITerm CLK] [lindex $leaf 0]
     set clock_net [format ", clock from %s %.1f um away" [[lindex $leaf 0] getName] $distance]
   }
-  lassign [cell_target $index $spare_places] target_x target_y
-  lappend used [format "%s %s at %.1f %.1f, %.1f um from the mean of its pins%s" \
+  lassign [cell_target $index $spare_places 0] target_x target_y
+  lappend used [format "%s %s at %.1f %.1f, %.1f um from the mean of its signal pins%s" \
     [$inst getName] $name $x $y [expr {hypot($x - $target_x, $y - $target_y)}] $clock_net]
 }
 foreach move $moves {
@@ -529,7 +581,7 @@ proc over_spares {x0 y0 x1 y1} {
 # ends extend by half its width, so every box is a STRIPE with its
 # direction given, which it reads as drawn.
 proc stripe {layer x0 y0 x1 y1} {
-  set direction [expr {$x1 - $x0 >= $y1 - $y0 ? "HORIZONTAL" : "VERTICAL"}]
+  set direction [expr {$x1 - $x0 >= $y1 - $y0 ? $::odb::dbSBox_HORIZONTAL : $::odb::dbSBox_VERTICAL}]
   return [list $layer $x0 $y0 $x1 $y1 STRIPE $direction]
 }
 
@@ -626,19 +678,35 @@ proc restore_guides {net guides} {
   }
 }
 
-# The router keeps the pin access points of the base, which every pin of
-# the change had already, since it recomputes them for the held nets' pins
-# too and then fails to write them back.
+# access points
+# The router finds every pin's access points again and writes them back,
+# and it stops on a pin of a held net whose points of the base are still
+# in the database. Those points are cleared first.
+set access_indices [dict create]
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    $iterm clearPrefAccessPoints
+  }
+  set master [$inst getMaster]
+  if {![dict exists $access_indices $master] || [dict get $access_indices $master] < [$inst getPinAccessIdx]} {
+    dict set access_indices $master [$inst getPinAccessIdx]
+  }
+}
+dict for {master last} $access_indices {
+  for {set index 0} {$index <= $last} {incr index} {
+    $master clearPinAccess $index
+  }
+}
+
 # A held net that the router still finds in a violation is released and
 # routed again with the others, for at most two more rounds.
 for {set round 1} {1} {incr round} {
   detailed_route \
-    -no_pin_access \
     -output_drc $reports/eco_drc.rpt \
     -verbose 1
   set blocking {}
   set stream [open $reports/eco_drc.rpt]
-  foreach {- name} [regexp -all -inline {net:(\S+)} [read $stream]] {
+  foreach {source name} [regexp -all -inline {net:(\S+)} [read $stream]] {
     if {[dict exists $held $name] && $name ni $blocking} {
       lappend blocking $name
     }
