@@ -21,13 +21,10 @@ ECO := $(BUILD_DIR)/eco
 FINAL := $(BUILD_DIR)/final
 VIEWS := $(FINAL)/views
 SETUP := $(SCRIPTS)/setup.tcl
-ECO_BUILD ?= $(CURDIR)/build/$(DESIGN)_eco
-ECO_SRC := $(ECO_BUILD)/src
-ECO_FINAL := $(ECO_BUILD)/final
 MODES := func shift
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 
-.PHONY: synth floorplan place cts route eco final views signoff picture route_picture check base eco_src eco_synth eco_design metal_eco eco_views eco_picture check-eco_unit_benches FORCE
+.PHONY: synth floorplan place cts route eco final views signoff picture route_picture check base FORCE
 
 synth: $(SYNTH)/1_synth.v
 floorplan: $(FLOORPLAN)/2_floorplan.odb
@@ -237,15 +234,15 @@ check:
 
 .PHONY: $(addprefix check-,$(CHECKS))
 
-check-signoff_design: $(ECO_BUILD)/design.json
-	signoff run signoff/$(DESIGN).toml -D eco=$(ECO_BUILD) --only lock,design,bench,coverage,mutants
+GRADE := $(DESIGN)_1g2
 
-# the base's RTL and that of release 1.2.1
-check-four_state: $(ECO_SRC)/design.json
+check-signoff_design:
+	signoff run signoff/$(GRADE).toml --only lock,design,bench,coverage,mutants
+
+check-four_state:
 	scripts/four_state.sh
-	scripts/four_state.sh $(ECO_SRC)/rtl
 
-check-unit_benches: check-eco_unit_benches
+check-unit_benches:
 	@status=0; \
 	for bench in $(filter-out scripts/unit_timing.sh,$(wildcard scripts/unit_*.sh)); do \
 	  echo "-- $$bench"; \
@@ -255,8 +252,8 @@ check-unit_benches: check-eco_unit_benches
 
 check-place: place
 
-check-signoff_early: $(PLACE)/3_place.odb $(ECO_BUILD)/design.json
-	signoff run signoff/$(DESIGN).toml -D eco=$(ECO_BUILD) --early $(PLACE)/3_place.odb
+check-signoff_early: $(PLACE)/3_place.odb
+	signoff run signoff/$(GRADE).toml --early $(PLACE)/3_place.odb
 
 check-floorplan_targets: $(PLACE)/3_place.odb
 	$(OPENROAD) scripts/check_floorplan.tcl
@@ -267,11 +264,12 @@ check-gating: $(PLACE)/3_place.odb
 check-vt: $(PLACE)/3_place.odb
 	ODB=$(PLACE)/3_place.odb $(OPENROAD) scripts/check_vt.tcl
 
-# Release 1.2, the base of the metal-only release 1.2.1, rebuilt from its
-# own commit in a folder of its own. Its final database must give the
-# base-layer digest recorded in its release record. The thread count is
-# pinned to that of the recorded build, since placement and routing repeat
-# exactly only at one count.
+# Release 1.2, rebuilt from its own commit in a folder of its own. It is
+# the base of the metal-only release 1.2.1 and the start of the grade's
+# drop-in proof. Its final database must give the base-layer digest
+# recorded in its release record. The thread count is pinned to that of
+# the recorded build, since placement and routing repeat exactly only at
+# one count.
 BASE_COMMIT := 4c3fb0030e1571c8ead02d4d8c087331839a2c35
 BASE_DIGEST := 846f3dfc17c61c1e7e405e39069363baf7730cca5f66544742a6bbef66429481
 BASE_CORES := 12
@@ -293,7 +291,7 @@ $(BASE_ODB): $(BASE_SRC)/commit.txt FORCE
 	@echo "base: make final of release 1.2 in $(BASE_SRC)"
 	@cd $(BASE_SRC) && env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(MAKE) final \
 	  BUILD_DIR=$(BASE_BUILD) SDC_FILE=$(BASE_SRC)/constraints/func.sdc SCRIPTS=$(BASE_SRC)/flow/scripts \
-	  PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(BASE_CORES) > $(BASE_DIR)/make.log 2>&1 \
+	  PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(BASE_CORES) >> $(BASE_DIR)/make.log 2>&1 \
 	  || { tail -n 30 $(BASE_DIR)/make.log; exit 1; }
 
 $(BASE_DIR)/digest.sha256: $(BASE_ODB) scripts/base_digest.tcl FORCE
@@ -306,101 +304,71 @@ $(BASE_DIR)/digest.txt: $(BASE_DIR)/digest.sha256
 
 base: $(BASE_DIR)/digest.txt
 
-# Release 1.2.1 changes the function by eco/idle.patch, which applies to a
-# copy of the project's sources, so that rtl/ and tb/ stay those of the base.
-ECO_INPUTS := eco/idle.patch design.json $(sort $(wildcard rtl/*.v tb/*.v tb/*.sv tb/unit/*.v tb/unit/*.sv \
-  tests/cases/* model/* signoff/*.toml scripts/*.sh flow/*.mk flow/*.sh flow/*.tcl constraints/*.sdc))
+# The base-layer comparison is seen to fail on a base with one filler
+# moved by one site.
+check-base_digest_fault: $(BASE_DIR)/digest.txt
+	@ODB=$(BASE_ODB) OUT=$(BASE_DIR)/moved.odb $(OPENROAD) scripts/move_one_filler.tcl | grep '^move_one_filler:'
+	@if ODB=$(BASE_DIR)/moved.odb DIGEST=$(BASE_DIGEST) $(OPENROAD) scripts/base_digest.tcl > $(BASE_DIR)/moved.log; then \
+	  cat $(BASE_DIR)/moved.log; echo "base_digest_fault: FAIL, a moved filler went unseen"; exit 1; \
+	fi; \
+	grep '^base_digest:' $(BASE_DIR)/moved.log; rm -f $(BASE_DIR)/moved.odb; \
+	echo "base_digest_fault: PASS, the moved filler fails the comparison"
 
-$(ECO_SRC)/inputs.sha256: $(ECO_INPUTS) FORCE
-	$(stamp)
-$(ECO_SRC)/design.json: $(ECO_SRC)/inputs.sha256
-	rm -rf $(addprefix $(ECO_SRC)/,rtl tb tests model signoff scripts flow constraints)
-	mkdir -p $(ECO_SRC)
-	cp -r rtl tb tests model signoff scripts flow constraints design.json $(ECO_SRC)/
-	patch -s -p1 -d $(ECO_SRC) < eco/idle.patch
+# Release 1.2.1 is a metal-only change on the rebuilt base, made and
+# checked by the make of its own commit ec9e3c2 in a folder of its own.
+# There eco/idle.patch applies to a copy of that commit's rtl/ and tb/,
+# which are release 1.2's. The project's settings are kept from it, and
+# the thread counts are those of its recorded build.
+R121_COMMIT := ec9e3c24cb7aa74e524203cc4c6e93ad42c33399
+R121_DIR := $(CURDIR)/build/$(DESIGN)_1_2_1
+R121_SRC := $(R121_DIR)/src
+ECO_BUILD ?= $(CURDIR)/build/$(DESIGN)_eco
+ECO_FINAL := $(ECO_BUILD)/final
+R121_MAKE := cd $(R121_SRC) && env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u BUILD_DIR -u SDC_FILE -u SCRIPTS \
+  $(MAKE) --no-print-directory BASE_DIR=$(BASE_DIR) ECO_BUILD=$(ECO_BUILD) PLATFORM_DIR=$(PLATFORM_DIR) \
+  NUM_CORES=$(BASE_CORES) PYTHON_EXE=$(PYTHON_EXE)
 
-eco_src: $(ECO_SRC)/design.json
+$(R121_SRC)/commit.txt:
+	rm -rf $(R121_SRC)
+	mkdir -p $(R121_SRC)
+	git archive $(R121_COMMIT) | tar -x -C $(R121_SRC)
+	echo $(R121_COMMIT) > $@
 
-# the changed RTL synthesized as the base was, for sign-off's equiv
-$(ECO_BUILD)/synth/1_synth.v: $(ECO_SRC)/design.json
-	BUILD_DIR=$(ECO_BUILD) $(ECO_SRC)/flow/synth.sh > $(ECO_BUILD)/synth.log 2>&1 \
-	  || { tail -n 30 $(ECO_BUILD)/synth.log; exit 1; }
+release_1_2_1: $(R121_SRC)/commit.txt $(BASE_DIR)/digest.txt
+	$(R121_MAKE) metal_eco eco_views eco_design eco_synth
 
-eco_synth: $(ECO_BUILD)/synth/1_synth.v
+# Sign-off of release 1.2.1 at this commit: its signoff configuration
+# here, then the own checks of its commit on its build
+R121_CHECKS := final_floorplan final_vt final_gating critical clock_tree views scan_shift four_state
 
-# The design description that sign-off reads for release 1.2.1: the copy's
-# RTL and bench, by their paths from the project's root.
-$(ECO_BUILD)/design.json: $(ECO_SRC)/design.json scripts/eco_design.py
-	$(PYTHON_EXE) scripts/eco_design.py $< $(ECO_SRC) > $@
-
-eco_design: $(ECO_BUILD)/design.json
-
-# The metal-only change on the rebuilt base. The spare choice and the
-# incremental route repeat exactly at a fixed thread count, which also
-# keeps the run within memory.
-ECO_CORES := 3
-ECO_FILES := $(ECO_FINAL)/6_final.odb $(ECO_FINAL)/6_final.v $(ECO_FINAL)/6_final.spef $(ECO_FINAL)/spares_used.txt
-
-$(ECO_FINAL)/eco.sha256: $(BASE_DIR)/digest.txt eco/idle_change.tcl $(CONSTRAINTS) $(SCRIPTS)/eco_spares.tcl \
-  $(SETUP) FORCE
-	$(stamp)
-$(ECO_FINAL)/6_final.gds: $(ECO_FINAL)/eco.sha256
-	@start=$$SECONDS; cd $(CURDIR) && ECO_BASE=$(BASE_ODB) ECO_BUILD=$(ECO_BUILD) NUM_CORES=$(ECO_CORES) \
-	  $(OPENROAD) $(SCRIPTS)/eco_spares.tcl > $(ECO_BUILD)/eco_spares.log 2>&1 \
-	  || { tail -n 30 $(ECO_BUILD)/eco_spares.log; exit 1; }; \
-	  echo "eco_spares: $(@F), $$((SECONDS - start)) s"
-$(ECO_FILES): $(ECO_FINAL)/6_final.gds
-
-metal_eco: $(ECO_FINAL)/6_final.gds $(ECO_FINAL)/eco.png
-
-# hand-off views of release 1.2.1
-define eco_view_rule
-$(ECO_FINAL)/views/$(1).sha256: $(ECO_FINAL)/6_final.gds $(CONSTRAINTS) $(SCRIPTS)/views.tcl scripts/read_libs.tcl FORCE
-	$$(stamp)
-$(ECO_FINAL)/views/$(2): $(ECO_FINAL)/views/$(1).sha256
-	@cd $(CURDIR) && BUILD_DIR=$(ECO_BUILD) VIEW=$(1) $(OPENROAD) $(SCRIPTS)/views.tcl \
-	  > $(ECO_FINAL)/views/views_$(1).log 2>&1 || { tail -n 30 $(ECO_FINAL)/views/views_$(1).log; exit 1; }
-	@test -s $$@ && echo "views: $(2)"
-endef
-$(eval $(call eco_view_rule,SS,mmse_slot_SS.lib))
-$(eval $(call eco_view_rule,FF,mmse_slot_FF.lib))
-$(foreach m,$(MODES),$(eval $(call eco_view_rule,$(m),mmse_slot_$(m).sdc)))
-
-eco_views: $(ECO_FINAL)/views/mmse_slot_SS.lib $(ECO_FINAL)/views/mmse_slot_FF.lib \
-  $(foreach m,$(MODES),$(ECO_FINAL)/views/mmse_slot_$(m).sdc)
-
-# the routed layout with the change's cells and nets marked
-$(ECO_FINAL)/picture.sha256: $(ECO_FINAL)/6_final.gds $(SCRIPTS)/picture.tcl FORCE
-	$(stamp)
-$(ECO_FINAL)/eco.png: $(ECO_FINAL)/picture.sha256
-	@echo "picture: $(@F)"
-	@ODB=$(ECO_FINAL)/6_final.odb PNG=$@ MARK=$(ECO_FINAL)/spares_used.txt QT_QPA_PLATFORM=offscreen \
-	  openroad -gui -no_splash $(SCRIPTS)/picture.tcl > $(ECO_FINAL)/picture.log 2>&1 \
-	  || { tail -n 30 $(ECO_FINAL)/picture.log; exit 1; }
-	@test -s $@
-
-# doc/images/eco.png is that picture in sixteen colours, committed
-eco_picture: $(ECO_FINAL)/eco.png
-	@mkdir -p doc/images
-	pngquant --force --output doc/images/eco.png 16 $<
-
-check-eco_unit_benches: $(ECO_SRC)/design.json
-	@cd $(ECO_SRC) && status=0; \
-	for bench in $(filter-out scripts/unit_timing.sh,$(wildcard scripts/unit_*.sh)); do \
-	  echo "-- $$bench"; \
-	  bash $$bench || status=1; \
+signoff_1_2_1: release_1_2_1
+	@passed=0; failed=0; \
+	for name in signoff_run_1_2_1 base_digest_fault $(R121_CHECKS); do \
+	  echo "== $$name"; \
+	  case $$name in \
+	    signoff_run_1_2_1|base_digest_fault) run="$(MAKE) --no-print-directory check-$$name" ;; \
+	    *) run="$(R121_MAKE) check-$$name" ;; \
+	  esac; \
+	  if ( eval "$$run" ); then \
+	    passed=$$((passed + 1)); echo "PASS $$name"; \
+	  else \
+	    failed=$$((failed + 1)); echo "FAIL $$name"; \
+	  fi; \
 	done; \
-	exit $$status
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
-# Sign-off of release 1.2.1: release 1.2 rebuilt from its commit, the
-# metal-only change and its views, the signoff command whole, then the
-# project's own checks on the changed database. Every check runs, and the
-# tally decides.
-SIGNOFF_CHECKS := signoff_run final_floorplan final_vt final_gating critical clock_tree views scan_shift \
-  four_state base_digest_fault
-FINAL_FILES := $(ECO_FILES)
+check-signoff_run_1_2_1:
+	signoff run signoff/$(DESIGN).toml -D base=$(BASE_BUILD) -D eco=$(ECO_BUILD) $(SIGNOFF_FLAGS)
 
-signoff: metal_eco eco_views
+# Sign-off of the 1.2 GHz grade: release 1.2 rebuilt as the start of the
+# drop-in proof, the grade's layout to GDS and its views, the signoff
+# command whole, then the project's own checks on the final database.
+# Every check runs, and the tally decides.
+SIGNOFF_CHECKS := signoff_run final_floorplan final_vt final_gating critical clock_tree views scan_shift four_state
+FINAL_FILES := $(FINAL)/6_final.odb $(FINAL)/6_final.spef $(FINAL)/6_final.v
+
+signoff: base final views
 	@passed=0; failed=0; \
 	for name in $(SIGNOFF_CHECKS); do \
 	  echo "== $$name"; \
@@ -413,65 +381,49 @@ signoff: metal_eco eco_views
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-.PHONY: $(addprefix check-,$(SIGNOFF_CHECKS))
+.PHONY: $(addprefix check-,$(SIGNOFF_CHECKS)) signoff_run_1_2_1 release_1_2_1 signoff_1_2_1
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv. A release then runs
 # signoff run --release on the same build, since one run cannot do both.
 SIGNOFF_FLAGS ?=
 
-check-signoff_run: $(FINAL_FILES) $(ECO_BUILD)/design.json $(ECO_BUILD)/synth/1_synth.v
-	signoff run signoff/$(DESIGN).toml -D base=$(BASE_BUILD) -D eco=$(ECO_BUILD) $(SIGNOFF_FLAGS)
+check-signoff_run: $(FINAL_FILES) $(BASE_DIR)/digest.txt
+	signoff run signoff/$(GRADE).toml -D build=$(BUILD_DIR) -D base=$(BASE_BUILD) $(SIGNOFF_FLAGS)
 
-# The spares that the change took are design cells in every own check.
-USED := SPARES_USED=$(ECO_FINAL)/spares_used.txt
-
-check-final_floorplan: $(FINAL_FILES) $(BASE_DIR)/digest.txt
-	$(USED) FLOORPLAN_ODB=$(BASE_BUILD)/floorplan/2_floorplan.odb PLACED_ODB=$(ECO_FINAL)/6_final.odb \
-	  $(OPENROAD) scripts/check_floorplan.tcl
+check-final_floorplan: $(FINAL_FILES)
+	PLACED_ODB=$(FINAL)/6_final.odb $(OPENROAD) scripts/check_floorplan.tcl
 
 check-final_vt: $(FINAL_FILES)
-	$(USED) ODB=$(ECO_FINAL)/6_final.odb $(OPENROAD) scripts/check_vt.tcl
+	ODB=$(FINAL)/6_final.odb $(OPENROAD) scripts/check_vt.tcl
 
 check-final_gating: $(FINAL_FILES)
-	$(USED) ODB=$(ECO_FINAL)/6_final.odb $(OPENROAD) scripts/check_gating.tcl
+	ODB=$(FINAL)/6_final.odb $(OPENROAD) scripts/check_gating.tcl
 
 # stall and broadcast paths, and the clock tree, in each mode at SS and FF;
 # the bank paths and bank gate enables in function at SS and FF
 check-critical: $(FINAL_FILES)
 	@status=0; \
 	for mode in $(MODES); do for corner in SS FF; do \
-	  $(USED) ODB=$(ECO_FINAL)/6_final.odb SDC=constraints/$$mode.sdc CORNER=$$corner \
-	    SPEF=$(ECO_FINAL)/6_final.spef $(OPENROAD) scripts/report_critical.tcl \
-	    | grep -E '^(report_critical:|stall |broadcast )' || status=1; \
+	  ODB=$(FINAL)/6_final.odb SDC=constraints/$$mode.sdc CORNER=$$corner SPEF=$(FINAL)/6_final.spef \
+	    $(OPENROAD) scripts/report_critical.tcl | grep -E '^(report_critical:|stall |broadcast )' || status=1; \
 	done; done; \
 	for corner in SS FF; do \
-	  $(USED) ODB=$(ECO_FINAL)/6_final.odb SDC=constraints/func.sdc CORNER=$$corner \
-	    SPEF=$(ECO_FINAL)/6_final.spef $(OPENROAD) scripts/report_bank_paths.tcl | grep '^report_bank_paths:' || status=1; \
+	  ODB=$(FINAL)/6_final.odb SDC=constraints/func.sdc CORNER=$$corner SPEF=$(FINAL)/6_final.spef \
+	    $(OPENROAD) scripts/report_bank_paths.tcl | grep '^report_bank_paths:' || status=1; \
 	done; \
 	exit $$status
 
 check-clock_tree: $(FINAL_FILES)
 	@status=0; \
 	for mode in $(MODES); do for corner in SS FF; do \
-	  $(USED) ODB=$(ECO_FINAL)/6_final.odb SDC=constraints/$$mode.sdc CORNER=$$corner \
-	    SPEF=$(ECO_FINAL)/6_final.spef $(OPENROAD) scripts/check_clock_tree.tcl | grep -E '^(check_clock_tree:|clock )' \
-	    || status=1; \
+	  ODB=$(FINAL)/6_final.odb SDC=constraints/$$mode.sdc CORNER=$$corner SPEF=$(FINAL)/6_final.spef \
+	    $(OPENROAD) scripts/check_clock_tree.tcl | grep -E '^(check_clock_tree:|clock )' || status=1; \
 	done; done; \
 	exit $$status
 
 # the hand-off views read against each other and the block's own timing
-check-views: eco_views
-	$(PYTHON_EXE) scripts/check_views.py $(ECO_BUILD)
+check-views: views
+	$(PYTHON_EXE) scripts/check_views.py $(BUILD_DIR)
 
 check-scan_shift: $(FINAL_FILES)
-	$(USED) scripts/scan_shift.sh $(ECO_FINAL)/6_final.v $(ECO_BUILD)/checks/scan_final
-
-# The base-layer comparison is seen to fail on a base with one filler
-# moved by one site.
-check-base_digest_fault: $(BASE_DIR)/digest.txt
-	@ODB=$(BASE_ODB) OUT=$(BASE_DIR)/moved.odb $(OPENROAD) scripts/move_one_filler.tcl | grep '^move_one_filler:'
-	@if ODB=$(BASE_DIR)/moved.odb DIGEST=$(BASE_DIGEST) $(OPENROAD) scripts/base_digest.tcl > $(BASE_DIR)/moved.log; then \
-	  cat $(BASE_DIR)/moved.log; echo "base_digest_fault: FAIL, a moved filler went unseen"; exit 1; \
-	fi; \
-	grep '^base_digest:' $(BASE_DIR)/moved.log; rm -f $(BASE_DIR)/moved.odb; \
-	echo "base_digest_fault: PASS, the moved filler fails the comparison"
+	scripts/scan_shift.sh $(FINAL)/6_final.v $(BUILD_DIR)/checks/scan_final

@@ -20,7 +20,7 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.909, "target_ns": 0.909},
+    {"port": "core_clk", "period_ns": 0.833, "target_ns": 0.833},
     {"port": "apb_clk", "period_ns": 10.0, "target_ns": 10.0}
   ],
   "reset": {"port": "core_rst_n", "active": "low", "sync": false},
@@ -35,7 +35,7 @@
       "+test=workload",
       "+test=counts",
       "+test=frames",
-      "+test=starvation",
+      "+test=starvation +then=idle",
       "+test=backpressure +seed=1",
       "+test=backpressure +seed=2",
       "+test=apb",
@@ -43,7 +43,7 @@
       "+test=reset_alone +seed=4",
       "+test=reset_length +seed=5",
       "+test=reset_length +seed=6",
-      "+test=reset_counts"
+      "+test=reset_counts +then=idle_reset"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1,7 +1,10 @@
 source /opt/signoff/sdc.tcl
 
+# core_clk's period in function: 833 ps, the 1.2 GHz grade
+set func_period 833
+
 # clocks
-create_clock -name core_clk -period 909 [get_ports core_clk]
+create_clock -name core_clk -period $func_period [get_ports core_clk]
 create_clock -name apb_clk -period 10000 [get_ports apb_clk]
 
 source constraints/environment.sdc
@@ -33,9 +36,9 @@ set_output_delay {*}$apb_outside -min 0 $apb_outputs
 # scan chains, seven on core_clk and one on apb_clk
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay {*}$core_outside -max [expr {0.4 * 909}] [concat $core_scan_in [get_ports scan_en]]
+set_input_delay {*}$core_outside -max [expr {0.4 * $func_period}] [concat $core_scan_in [get_ports scan_en]]
 set_input_delay {*}$core_outside -min 0 [concat $core_scan_in [get_ports scan_en]]
-set_output_delay {*}$core_outside -max [expr {0.4 * 909}] $core_scan_out
+set_output_delay {*}$core_outside -max [expr {0.4 * $func_period}] $core_scan_out
 set_output_delay {*}$core_outside -min 0 $core_scan_out
 set_input_delay {*}$apb_outside -max 4000 [get_ports {scan_in[7]}]
 set_input_delay {*}$apb_outside -min 0 [get_ports {scan_in[7]}]

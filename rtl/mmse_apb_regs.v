@@ -13,12 +13,13 @@ module mmse_apb_regs (
   output        apb_irq,
   output        ctrl_enable,
   input         core_reset_notice,
+  input         core_idle_notice,
   input  [7:0]  retired_gray,
   input  [7:0]  framing_gray,
   input  [7:0]  saturation_gray
 );
 
-  localparam [31:0] IDENTITY = 32'h4D4D5301;
+  localparam [31:0] IDENTITY = 32'h4D4D5302;
 
   localparam [2:0] ID = 3'd0;
   localparam [2:0] CTRL = 3'd1;
@@ -100,7 +101,7 @@ module mmse_apb_regs (
     case (register_index)
       ID:         register_value = IDENTITY;
       CTRL:       register_value = {31'd0, enable};
-      STATUS:     register_value = {31'd0, core_reset_notice};
+      STATUS:     register_value = {30'd0, core_idle_notice, core_reset_notice};
       RETIRED:    register_value = {24'd0, retired_count};
       ERRORS:     register_value = {16'd0, saturation_count, framing_count};
       IRQ_STATUS: register_value = {29'd0, irq_status};

@@ -86,6 +86,7 @@ module mmse_slot #(
   wire         problem_error;
   wire         problem_take;
   wire         slot_release;
+  wire [2:0]   slots_in_use;
   wire         ingest_valid;
   wire [7:0]   ingest_addr;
   wire [127:0] ingest_data;
@@ -113,6 +114,7 @@ module mmse_slot #(
     .problem_error(problem_error),
     .problem_take(problem_take),
     .slot_release(slot_release),
+    .slots_in_use(slots_in_use),
     .ingest_valid(ingest_valid),
     .ingest_addr(ingest_addr),
     .ingest_data(ingest_data),
@@ -423,6 +425,26 @@ module mmse_slot #(
     .event_saturation(event_saturation)
   );
 
+  // idle status
+  // A stall with sol_tvalid low can only be a starved solver. A retirement
+  // that stalls on the output FIFO finds the previous solution there, and
+  // its beats hold the skid's output register until the last one has left.
+  reg  core_idle;
+  wire core_idle_notice;
+
+  always @(posedge core_clk) begin
+    if (core_reset)
+      core_idle <= 1'b0;
+    else
+      core_idle <= stall & ~sol_tvalid & ~(|slots_in_use);
+  end
+
+  mmse_sync u_idle_sync (
+    .clk(apb_clk),
+    .d(core_idle),
+    .q(core_idle_notice)
+  );
+
   // event counts, cleared only in a reset of both domains
   wire       reset_counts = core_reset & apb_reset_notice;
   wire [7:0] retired_gray;
@@ -469,6 +491,7 @@ module mmse_slot #(
     .apb_irq(apb_irq),
     .ctrl_enable(ctrl_enable_apb),
     .core_reset_notice(core_reset_notice),
+    .core_idle_notice(core_idle_notice),
     .retired_gray(retired_gray),
     .framing_gray(framing_gray),
     .saturation_gray(saturation_gray)

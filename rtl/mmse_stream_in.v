@@ -16,6 +16,7 @@ module mmse_stream_in (
   output         problem_error,
   input          problem_take,
   input          slot_release,
+  output [2:0]   slots_in_use,
   output         ingest_valid,
   output [7:0]   ingest_addr,
   output [127:0] ingest_data,
@@ -292,6 +293,8 @@ module mmse_stream_in (
         take_slot <= take_slot == 2'd2 ? 2'd0 : take_slot + 2'd1;
     end
   end
+
+  assign slots_in_use = slot_used;
 
   assign problem_valid = slot_ended[take_slot] & slot_written[take_slot] & ~slot_taken[take_slot];
   assign problem_slot = take_slot;

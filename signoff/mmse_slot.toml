@@ -3,7 +3,10 @@ design = "$eco/design.json"
 patience = 3
 
 # Release 1.2.1 is a metal-only change on release 1.2, which is rebuilt
-# from its own commit. Other folders with -D base=FOLDER and -D eco=FOLDER.
+# from its own commit; the change and its views are built by release
+# 1.2.1's own commit (make release_1_2_1). Its constraints at 909 ps are
+# kept in eco/constraints. Other folders with -D base=FOLDER and
+# -D eco=FOLDER.
 [vars]
 base = "build/mmse_slot_1_2/build"
 eco = "build/mmse_slot_eco"
@@ -23,11 +26,11 @@ name = "fakeram7_256x32"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc"]
+sdc = ["eco/constraints/func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/shift.sdc"]
+sdc = ["eco/constraints/shift.sdc"]
 
 [[crossing]]
 scheme = "synchroniser"

@@ -17,13 +17,14 @@ module mmse_slot_tb;
   localparam logic [11:0] IRQ_STATUS_ADDR = 12'h014;
   localparam logic [11:0] IRQ_ENABLE_ADDR = 12'h018;
   localparam logic [11:0] SCRATCH_ADDR = 12'h01C;
-  localparam logic [31:0] ID_VALUE = 32'h4D4D5301;
+  localparam logic [31:0] ID_VALUE = 32'h4D4D5302;
 
   localparam int SINK_ALWAYS = 0;
   localparam int SINK_RANDOM = 1;
   localparam int SINK_BURSTS = 2;
   localparam int SINK_WAIT_VALID = 3;
   localparam int SINK_MANUAL = 4;
+  localparam int SINK_COUNT = 5;
 
   typedef struct packed {
     logic [127:0] data;
@@ -367,6 +368,7 @@ module mmse_slot_tb;
   int sink_high_max = 100;
   int sink_wait_max = 8;
   logic sink_manual = 1'b1;
+  int sink_allow = 0;
   int sink_left = 0;
   logic sink_level = 1'b1;
   int sink_wait = -1;
@@ -399,6 +401,11 @@ module mmse_slot_tb;
       end
       SINK_MANUAL:
         sol_tready <= sink_manual;
+      SINK_COUNT: begin
+        if (sol_tvalid && sol_tready && sink_allow > 0)
+          sink_allow--;
+        sol_tready <= sink_allow > 0;
+      end
       default:
         sol_tready <= 1'b1;
     endcase
@@ -465,6 +472,28 @@ module mmse_slot_tb;
   logic [9:0] sol_prev_user = '0;
   int latency_checks = 0;
   int latency_worst = 0;
+
+  // IDLE as the core register holds it after each core_clk edge, one entry a change
+  logic slot_holding = 1'b0;
+  logic idle_model = 1'b0;
+  realtime idle_change_time[$];
+  logic idle_change_value[$];
+
+  function automatic void note_idle(input logic value);
+    if (idle_change_time.size() == 0) begin
+      idle_change_time.push_back(0.0);
+      idle_change_value.push_back(1'b0);
+    end
+    if (value == idle_model)
+      return;
+    idle_model = value;
+    idle_change_time.push_back($realtime);
+    idle_change_value.push_back(value);
+    while (idle_change_time.size() > 1 && idle_change_time[1] < $realtime - 300.0) begin
+      void'(idle_change_time.pop_front());
+      void'(idle_change_value.pop_front());
+    end
+  endfunction
 
   function automatic void close_frame();
     expect_t entry;
@@ -580,6 +609,7 @@ module mmse_slot_tb;
 
   always @(posedge core_clk) begin : core_monitor
     expect_t entry;
+    logic idle_cleared;
     core_cycle++;
 
     // reset window of the core logic
@@ -609,6 +639,10 @@ module mmse_slot_tb;
     core_in_reset = (!core_rst_n && core_low_run >= 3) || (core_rst_n && core_high_run <= 2 && core_last_low_run >= 2);
     if (core_in_reset)
       core_judged = 1'b1;
+
+    // IDLE is 0 from the third edge after the pin falls to the fourth after it rises, else it follows the last cycle
+    idle_cleared = (!core_rst_n && core_low_run >= 3) || (core_rst_n && core_high_run <= 3 && core_last_low_run >= 3);
+    note_idle(!idle_cleared && !slot_holding);
 
     if (core_judged && core_in_reset) begin
       if (gram_tready)
@@ -653,6 +687,7 @@ module mmse_slot_tb;
       end
     end
     sol_hold = core_judged && !core_in_reset && sol_tvalid && !sol_tready;
+    slot_holding = track_open || expect_queue.size() != 0;
     sol_prev_data = sol_tdata;
     sol_prev_last = sol_tlast;
     sol_prev_user = sol_tuser;
@@ -727,6 +762,43 @@ module mmse_slot_tb;
       status_one_reads++;
   endfunction
 
+  // a read shows IDLE as it stood three apb_clk edges before it completes, or
+  // either value where IDLE changed within half a core_clk cycle of that edge
+  int idle_one_reads = 0;
+  int idle_zero_reads = 0;
+  realtime status_sample_time = -1.0;
+  logic status_judged = 1'b0;
+
+  function automatic void check_idle(input logic value);
+    realtime sample;
+    logic wanted;
+    logic known;
+    logic near;
+    sample = $realtime - 3.0 * apb_period_ns;
+    wanted = 1'b0;
+    known = 1'b0;
+    near = 1'b0;
+    for (int index = 0; index < idle_change_time.size(); index++) begin
+      if (idle_change_time[index] <= sample) begin
+        wanted = idle_change_value[index];
+        known = 1'b1;
+      end
+      if (idle_change_time[index] > sample - 0.5 * core_period_ns - 0.02 && idle_change_time[index] < sample + 0.5 * core_period_ns + 0.02)
+        near = 1'b1;
+    end
+    status_sample_time = sample;
+    status_judged = known && !near;
+    if (!status_judged)
+      return;
+    if (value != wanted)
+      fail($sformatf("STATUS.IDLE reads %0d, but the core's IDLE was %0d at the apb_clk edge at %0.3f ns, three before the read completed",
+                     value, wanted, sample));
+    if (value)
+      idle_one_reads++;
+    else
+      idle_zero_reads++;
+  endfunction
+
   function automatic void check_irq_status(input logic [2:0] value);
     for (int count = 0; count < 3; count++) begin
       if (clear_watch[count] && !irq_after_clear && !value[count] && last_count[count] > count_at_clear[count])
@@ -752,9 +824,10 @@ module mmse_slot_tb;
         if (data != {31'b0, enable_model})
           fail($sformatf("CTRL reads %08h, expected %08h", data, {31'b0, enable_model}));
       10'd2: begin
-        if (data[31:1] != 0)
+        if (data[31:2] != 0)
           fail($sformatf("STATUS reads %08h, with unused bits set", data));
         check_status(data[0]);
+        check_idle(data[1]);
       end
       10'd3: begin
         if (data[31:8] != 0)
@@ -1311,6 +1384,26 @@ module mmse_slot_tb;
   task automatic stop_reader();
     reader_on = 1'b0;
     wait (!reader_running);
+  endtask
+
+  // back-to-back STATUS reads
+  logic poll_on = 1'b0;
+  logic poll_running = 1'b0;
+
+  initial begin : poller
+    logic [31:0] data;
+    forever begin
+      wait (poll_on);
+      poll_running = 1'b1;
+      while (poll_on)
+        apb_read(STATUS_ADDR, data);
+      poll_running = 1'b0;
+    end
+  end
+
+  task automatic stop_poll();
+    poll_on = 1'b0;
+    wait (!poll_running);
   endtask
 
   // one access left to run into a reset
@@ -2117,8 +2210,355 @@ module mmse_slot_tb;
     end
   endtask
 
+  // an apb_clk edge at least AHEAD cycles away whose last core_clk edge before it lies LOW_PS to HIGH_PS earlier
+  function automatic longint apb_edge_after_core(input int ahead, input longint low_ps, input longint high_ps);
+    longint edge_ps;
+    longint offset_ps;
+    edge_ps = longint'(apb_edge_time * 1000.0);
+    for (int index = ahead; index < ahead + 64; index++) begin
+      offset_ps = (edge_ps + index * apb_period_ps - core_first_ps) % core_period_ps;
+      if (offset_ps >= low_ps && offset_ps <= high_ps)
+        return edge_ps + index * apb_period_ps;
+    end
+    fail("idle: no apb_clk edge has the wanted phase against core_clk");
+    return edge_ps + ahead * apb_period_ps;
+  endfunction
+
+  task automatic wait_until_ps(input longint at_ps);
+    realtime now;
+    now = $realtime;
+    if (real'(at_ps) / 1000.0 < now)
+      fail($sformatf("idle: the bench fell behind its own schedule (%0.3f ns, now %0.3f ns)", real'(at_ps) / 1000.0, now));
+    else
+      #(real'(at_ps) / 1000.0 - now);
+  endtask
+
+  // a STATUS read whose setup phase begins at the apb_clk edge EDGE_PS, judged against the model
+  task automatic aligned_status_read(input longint edge_ps, input logic wanted, input string what);
+    logic [31:0] data;
+    wait_until_ps(edge_ps - apb_period_ps / 2);
+    apb_read(STATUS_ADDR, data);
+    if (longint'(status_sample_time * 1000.0) < edge_ps - 2 || longint'(status_sample_time * 1000.0) > edge_ps + 2)
+      fail($sformatf("idle, %s: the read's setup phase began at %0.3f ns, not at %0.3f ns", what, status_sample_time, real'(edge_ps) / 1000.0));
+    else if (!status_judged)
+      fail($sformatf("idle, %s: the read fell within half a core_clk cycle of a change of IDLE", what));
+    else if (data[1] != wanted)
+      fail($sformatf("idle, %s: STATUS.IDLE reads %0d, expected %0d", what, data[1], wanted));
+  endtask
+
+  // the read's edge for a change of IDLE 0.55 to 0.85 core cycles before it (LATE) or as much after it
+  function automatic longint idle_read_edge(input logic late, input int ahead);
+    if (late)
+      return apb_edge_after_core(ahead, 505, 859);
+    return apb_edge_after_core(ahead, 50, 404);
+  endfunction
+
+  function automatic longint change_edge_for(input longint edge_ps, input logic late);
+    longint before_ps;
+    before_ps = core_first_ps + ((edge_ps - core_first_ps) / core_period_ps) * core_period_ps;
+    return late ? before_ps : before_ps + core_period_ps;
+  endfunction
+
+  task automatic hold_solution(input int record, input logic made);
+    sink_mode = SINK_COUNT;
+    sink_allow = 0;
+    if (made)
+      queue_made_frame(2, 1'b0, -1);
+    else
+      queue_record(record);
+    while (!(sol_tvalid && track_open == 1'b0 && !gram_busy()))
+      @(posedge core_clk);
+  endtask
+
+  task automatic test_idle();
+    int quick;
+    int gs_quick;
+    int ones;
+    int zeros;
+    int frames_before;
+    int done_before;
+    longint edge_ps;
+    longint change_ps;
+    logic [31:0] data;
+    load_pool("counts");
+    load_pool("frames");
+    watchdog_ns = $realtime + 600000.0;
+    quick = find_record(1'b0, 1);
+    gs_quick = find_record(1'b1, 1);
+    sink_mode = SINK_ALWAYS;
+    gram_gap_percent = 0;
+
+    // an empty slot reads 1 with ENABLE set
+    ones = idle_one_reads;
+    poll_on = 1'b1;
+    apb_cycles(40);
+    stop_poll();
+    if (idle_one_reads < ones + 8)
+      fail("idle: STATUS.IDLE did not read 1 in an empty slot with ENABLE set");
+
+    // a solution held off by sol_tready, its beats let go one at a time, the last held longest
+    for (int round = 0; round < 3; round++) begin
+      hold_solution(round == 1 ? gs_quick : quick, round == 2);
+      zeros = idle_zero_reads;
+      ones = idle_one_reads;
+      poll_on = 1'b1;
+      core_cycles(1200);
+      for (int beat = 0; beat < 3; beat++) begin
+        sink_allow = 1;
+        while (sink_allow != 0)
+          @(posedge core_clk);
+        core_cycles(300 + below(300));
+      end
+      core_cycles(1000);
+      if (idle_zero_reads < zeros + 60 || idle_one_reads != ones)
+        fail($sformatf("idle: %0d reads of 0 and %0d of 1 while a solution waited on sol_tready", idle_zero_reads - zeros, idle_one_reads - ones));
+      done_before = solutions_done;
+      sink_allow = 1;
+      while (solutions_done == done_before)
+        @(posedge core_clk);
+      ones = idle_one_reads;
+      apb_cycles(12);
+      stop_poll();
+      if (idle_one_reads < ones + 2)
+        fail("idle: STATUS.IDLE did not read 1 after the last beat of the solution left");
+    end
+
+    // the rise after the last beat and the fall after the first beat, read on either side of the edge
+    for (int round = 0; round < 8; round++) begin
+      hold_solution(quick, round % 4 == 3);
+      sink_allow = 3;
+      while (sink_allow != 0)
+        @(posedge core_clk);
+      core_cycles(20);
+      edge_ps = idle_read_edge(round % 2 == 0, 3);
+      change_ps = change_edge_for(edge_ps, round % 2 == 0);
+      fork
+        begin
+          wait_until_ps(change_ps - 2 * core_period_ps - core_period_ps / 2);
+          sink_allow = 1;
+        end
+        aligned_status_read(edge_ps, round % 2 == 0, "rise after the last beat");
+      join
+      sink_mode = SINK_ALWAYS;
+      core_cycles(40 + below(40));
+      edge_ps = idle_read_edge(round % 2 == 0, 3);
+      change_ps = change_edge_for(edge_ps, round % 2 == 0);
+      fork
+        begin
+          wait_until_ps(change_ps - 2 * core_period_ps - core_period_ps / 2);
+          if (round % 4 == 1)
+            queue_made_frame(1, 1'b0, -1);
+          else
+            queue_record(quick);
+        end
+        aligned_status_read(edge_ps, round % 2 == 1, "fall after the first beat");
+      join
+      wait_idle(3000, "idle, aligned reads");
+    end
+
+    // frames taken slowly, one in each slot of the ring
+    poll_on = 1'b1;
+    for (int round = 0; round < 4; round++) begin
+      gram_gap_percent = 95;
+      if (round == 3)
+        queue_made_frame(40, 1'b0, -1);
+      else
+        queue_record(round == 1 ? gs_quick : quick);
+      while (!track_open)
+        @(posedge core_clk);
+      apb_cycles(4);
+      zeros = idle_zero_reads;
+      ones = idle_one_reads;
+      while (track_open)
+        @(posedge core_clk);
+      if (idle_zero_reads < zeros + 10 || idle_one_reads != ones)
+        fail($sformatf("idle: %0d reads of 0 and %0d of 1 while a frame was taken", idle_zero_reads - zeros, idle_one_reads - ones));
+      wait_idle(4000, "idle, slow frames");
+      apb_cycles(8);
+    end
+    gram_gap_percent = 0;
+    stop_poll();
+
+    // ENABLE cleared in mid-frame: the frame finishes, and IDLE then stays 1 with frames waiting
+    gram_gap_percent = 70;
+    queue_record(quick);
+    queue_record(quick);
+    while (!track_open)
+      @(posedge core_clk);
+    apb_write(CTRL_ADDR, 32'h0);
+    frames_before = frames_started;
+    poll_on = 1'b1;
+    while (expect_queue.size() != 0 || track_open)
+      @(posedge core_clk);
+    apb_cycles(4);
+    ones = idle_one_reads;
+    core_cycles(2000);
+    stop_poll();
+    if (frames_started != frames_before || idle_one_reads < ones + 40)
+      fail($sformatf("idle: with ENABLE clear, %0d frames started and IDLE read 1 %0d times", frames_started - frames_before, idle_one_reads - ones));
+    apb_write(CTRL_ADDR, 32'h1);
+    wait_idle(4000, "idle, ENABLE set again");
+    gram_gap_percent = 0;
+
+    // the drain: clear ENABLE under traffic, read STATUS until IDLE is 1, and the slot is then empty
+    traffic_framing_percent = 20;
+    for (int round = 0; round < 10; round++) begin
+      sink_mode = round % 2 == 0 ? SINK_RANDOM : SINK_WAIT_VALID;
+      sink_percent = 20 + below(60);
+      gram_gap_percent = below(30);
+      traffic_on = 1'b1;
+      core_cycles(200 + below(1500));
+      apb_write(CTRL_ADDR, 32'h0);
+      edge_ps = longint'(apb_edge_time * 1000.0);
+      data = 32'h0;
+      for (int read = 0; read < 400 && !(data[1] && longint'(status_sample_time * 1000.0) >= edge_ps + apb_period_ps); read++)
+        apb_read(STATUS_ADDR, data);
+      if (!data[1])
+        fail("idle: the slot did not drain after ENABLE was cleared");
+      if (track_open || expect_queue.size() != 0)
+        fail($sformatf("idle: IDLE read 1 after ENABLE was cleared, with a frame open %0d and %0d solutions due", track_open, expect_queue.size()));
+      frames_before = frames_started;
+      core_cycles(300);
+      if (frames_started != frames_before || expect_queue.size() != 0)
+        fail("idle: the drained slot did not stay empty while ENABLE was clear");
+      stop_traffic();
+      apb_write(CTRL_ADDR, 32'h1);
+      sink_mode = SINK_ALWAYS;
+      wait_idle(20000, "idle, drain");
+    end
+    gram_gap_percent = 0;
+    settle_counts("idle");
+  endtask
+
+  task automatic test_idle_reset();
+    int quick;
+    int ones;
+    int zeros;
+    longint edge_ps;
+    longint change_ps;
+    logic [31:0] data;
+    load_pool("counts");
+    watchdog_ns = $realtime + 600000.0;
+    quick = find_record(1'b0, 1);
+    sink_mode = SINK_ALWAYS;
+    gram_gap_percent = 0;
+
+    // a core reset from an empty slot, read just before and after IDLE falls at its start and rises at its end
+    for (int round = 0; round < 8; round++) begin
+      core_cycles(10 + below(30));
+      edge_ps = idle_read_edge(round % 2 == 0, 3);
+      change_ps = change_edge_for(edge_ps, round % 2 == 0);
+      fork
+        begin
+          wait_until_ps(change_ps - 2 * core_period_ps - core_period_ps / 2);
+          core_rst_n = 1'b0;
+        end
+        aligned_status_read(edge_ps, round % 2 == 1, "fall at a core reset");
+      join
+      #(minimum_reset_ns() + below(3) * apb_period_ns);
+      edge_ps = idle_read_edge(round % 2 == 0, 3);
+      change_ps = change_edge_for(edge_ps, round % 2 == 0);
+      fork
+        begin
+          wait_until_ps(change_ps - 3 * core_period_ps - core_period_ps / 2);
+          core_rst_n = 1'b1;
+        end
+        aligned_status_read(edge_ps, round % 2 == 0, "rise after a core reset");
+      join
+      queue_record(quick);
+      wait_idle(3000, "idle_reset, empty slot");
+    end
+
+    // a core reset while a solution waits, and one that ends with a frame's first beat
+    poll_on = 1'b1;
+    for (int round = 0; round < 6; round++) begin
+      hold_solution(quick, round % 3 == 2);
+      core_cycles(200);
+      if (round % 2 == 1)
+        gram_flush = 1'b1;
+      hold_reset(1'b1, 1'b0, minimum_reset_ns() + below(2) * apb_period_ns);
+      sink_mode = SINK_ALWAYS;
+      if (round % 2 == 0) begin
+        // the builder drives a frame into the first cycle after the reset
+        queue_record(quick);
+      end
+      apb_cycles(10);
+      wait_idle(3000, "idle_reset, busy slot");
+      apb_cycles(6);
+    end
+    stop_poll();
+
+    // an APB reset alone leaves IDLE as it was, busy or empty, and a read held by it sees the core's IDLE
+    for (int round = 0; round < 8; round++) begin
+      if (round % 2 == 0)
+        hold_solution(quick, 1'b0);
+      zeros = idle_zero_reads;
+      ones = idle_one_reads;
+      held_write = 1'b0;
+      held_address = STATUS_ADDR;
+      apb_cycles(2);
+      held_on = 1'b1;
+      apb_reset_alone(below(10) + 0.013, (round % 3) * apb_period_ns / 2.0);
+      wait (!held_on);
+      apb_read(STATUS_ADDR, data);
+      if (round % 2 == 0 && idle_zero_reads < zeros + 2)
+        fail("idle_reset: STATUS.IDLE did not read 0 after an APB reset while a solution waited");
+      if (round % 2 == 1 && idle_one_reads < ones + 2)
+        fail("idle_reset: STATUS.IDLE did not read 1 after an APB reset of an empty slot");
+      apb_write(CTRL_ADDR, 32'h1);
+      sink_mode = SINK_ALWAYS;
+      wait_idle(3000, "idle_reset, APB reset");
+      apb_cycles(4);
+      apb_read(STATUS_ADDR, data);
+    end
+
+    // both resets, the APB side out first: IDLE reads 0 until the core's reset ends
+    for (int round = 0; round < 4; round++) begin
+      if (round % 2 == 0)
+        hold_solution(quick, 1'b0);
+      zeros = idle_zero_reads;
+      ones = idle_one_reads;
+      wait_clear_of_edges();
+      core_rst_n = 1'b0;
+      apb_rst_n = 1'b0;
+      #(minimum_reset_ns());
+      wait_clear_of_edges();
+      apb_rst_n = 1'b1;
+      apb_cycles(3);
+      poll_on = 1'b1;
+      apb_cycles(6 + below(4));
+      wait_clear_of_edges();
+      core_rst_n = 1'b1;
+      apb_cycles(6);
+      stop_poll();
+      if (idle_zero_reads < zeros + 2 || idle_one_reads < ones + 1)
+        fail($sformatf("idle_reset: %0d reads of 0 in a reset of both domains and %0d of 1 after it", idle_zero_reads - zeros, idle_one_reads - ones));
+      sink_mode = SINK_ALWAYS;
+      read_all_registers();
+      wait_idle(3000, "idle_reset, both resets");
+    end
+  endtask
+
+  task automatic run_test(input string name);
+    case (name)
+      "workload": test_workload();
+      "counts": test_counts();
+      "frames": test_frames();
+      "starvation": test_starvation();
+      "backpressure": test_backpressure();
+      "apb": test_apb();
+      "reset_alone": test_reset_alone();
+      "reset_length": test_reset_length();
+      "reset_counts": test_reset_counts();
+      "idle": test_idle();
+      "idle_reset": test_idle_reset();
+      default: fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
   initial begin : main
     int seed_value;
+    string then_name;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     if (!$value$plusargs("seed=%d", seed_value))
@@ -2129,19 +2569,15 @@ module mmse_slot_tb;
     watchdog_ns = 20000.0;
     $display("test %s, seed %0d, core_clk %0.3f ns, apb_clk %0.3f ns", test_name, seed_value, core_period_ns, apb_period_ns);
     bring_up();
-    case (test_name)
-      "workload": test_workload();
-      "counts": test_counts();
-      "frames": test_frames();
-      "starvation": test_starvation();
-      "backpressure": test_backpressure();
-      "apb": test_apb();
-      "reset_alone": test_reset_alone();
-      "reset_length": test_reset_length();
-      "reset_counts": test_reset_counts();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    run_test(test_name);
+
+    // a second test in the same run, since the bench is held to twelve runs
+    if ($value$plusargs("then=%s", then_name)) begin
+      $display("then test %s", then_name);
+      run_test(then_name);
+    end
     core_cycles(20);
+    $display("STATUS.IDLE judged in %0d reads of 1 and %0d of 0", idle_one_reads, idle_zero_reads);
     if (errors == 0)
       $display("BENCH PASS");
     else

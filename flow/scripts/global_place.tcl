@@ -7,7 +7,7 @@ read_sdc $::env(SDC_FILE)
 # its tree, bounded to one core period like a crossing because it also
 # reaches the apb_clk registers.
 unset_case_analysis [get_ports scan_en]
-set_max_delay 909 -ignore_clock_latency -from [get_ports scan_en]
+set_max_delay [get_property [get_clocks core_clk] period] -ignore_clock_latency -from [get_ports scan_en]
 set_false_path -hold -from [get_ports scan_en]
 
 source $platform_dir/setRC.tcl

@@ -26,6 +26,7 @@ module io_apb_regs_tb;
   wire        apb_irq;
   wire        ctrl_enable;
   reg         core_reset_notice = 1'b0;
+  reg         core_idle_notice = 1'b0;
   reg  [7:0]  retired_gray = 8'd0;
   reg  [7:0]  framing_gray = 8'd0;
   reg  [7:0]  saturation_gray = 8'd0;
@@ -45,6 +46,7 @@ module io_apb_regs_tb;
     .apb_irq(apb_irq),
     .ctrl_enable(ctrl_enable),
     .core_reset_notice(core_reset_notice),
+    .core_idle_notice(core_idle_notice),
     .retired_gray(retired_gray),
     .framing_gray(framing_gray),
     .saturation_gray(saturation_gray)
@@ -199,7 +201,7 @@ module io_apb_regs_tb;
       fail("ENABLE not set after reset");
 
     // reset values and the map
-    check_register(ID, 32'h4D4D5301, 1'b0);
+    check_register(ID, 32'h4D4D5302, 1'b0);
     check_register(CTRL, 32'h1, 1'b0);
     check_register(STATUS, 32'h0, 1'b0);
     check_register(RETIRED, 32'h0, 1'b0);
@@ -232,7 +234,7 @@ module io_apb_regs_tb;
     write_register(STATUS, 32'hFFFFFFFF, 1'b0);
     write_register(RETIRED, 32'hFF, 1'b0);
     write_register(ERRORS, 32'hFFFF, 1'b0);
-    check_register(ID, 32'h4D4D5301, 1'b0);
+    check_register(ID, 32'h4D4D5302, 1'b0);
     check_register(RETIRED, 32'h0, 1'b0);
     check_register(ERRORS, 32'h0, 1'b0);
 
@@ -247,11 +249,37 @@ module io_apb_regs_tb;
     check_register(SCRATCH, scratch, 1'b0);
     check_register(CTRL, 32'h1, 1'b0);
 
-    // STATUS follows the core reset notice
+    // STATUS follows the core reset notice and the idle status
     core_reset_notice = 1'b1;
     check_register(STATUS, 32'h1, 1'b0);
     core_reset_notice = 1'b0;
     check_register(STATUS, 32'h0, 1'b0);
+    core_idle_notice = 1'b1;
+    check_register(STATUS, 32'h2, 1'b0);
+    core_reset_notice = 1'b1;
+    check_register(STATUS, 32'h3, 1'b0);
+    core_idle_notice = 1'b0;
+    check_register(STATUS, 32'h1, 1'b0);
+    core_reset_notice = 1'b0;
+    for (round = 0; round < 24; round = round + 1) begin
+      value = $urandom;
+      @(negedge clk);
+      core_idle_notice = value[0];
+      core_reset_notice = value[1];
+      check_register(STATUS, {30'd0, value[0], value[1]}, 1'b0);
+    end
+
+    // with IDLE set, other registers, unmapped reads and writes to STATUS still read as before
+    core_idle_notice = 1'b1;
+    core_reset_notice = 1'b0;
+    check_register(ID, 32'h4D4D5302, 1'b0);
+    check_register(CTRL, 32'h1, 1'b0);
+    check_register(IRQ_STATUS, 32'h0, 1'b0);
+    check_register(12'h028, 32'h0, 1'b1);
+    check_register(12'h808, 32'h0, 1'b1);
+    write_register(STATUS, 32'h0, 1'b0);
+    check_register(STATUS, 32'h2, 1'b0);
+    core_idle_notice = 1'b0;
 
     // count steps set their status bits; RW1C clears only where 1 is written
     write_register(IRQ_ENABLE, 32'h7, 1'b0);
@@ -311,6 +339,16 @@ module io_apb_regs_tb;
     check_register(SCRATCH, 32'h0, 1'b0);
     check_register(IRQ_ENABLE, 32'h0, 1'b0);
     check_counts();
+
+    // IDLE comes from the core, so an APB reset passes it through unchanged
+    core_idle_notice = 1'b1;
+    @(negedge clk);
+    reset = 1'b1;
+    repeat (3) @(negedge clk);
+    reset = 1'b0;
+    check_register(STATUS, 32'h2, 1'b0);
+    core_idle_notice = 1'b0;
+    check_register(STATUS, 32'h0, 1'b0);
     write_register(IRQ_ENABLE, 32'h7, 1'b0);
 
     // a transfer held off by reset completes after it with one wait state
@@ -364,7 +402,7 @@ module io_apb_regs_tb;
     reset = 1'b1;
     repeat (3) @(negedge clk);
     reset = 1'b0;
-    check_register(ID, 32'h4D4D5301, 1'b0);
+    check_register(ID, 32'h4D4D5302, 1'b0);
 
     // back-to-back transfers with random spacing
     for (round = 0; round < 50; round = round + 1) begin

@@ -113,6 +113,7 @@ module io_counts_tb;
     .apb_irq(apb_irq),
     .ctrl_enable(ctrl_enable),
     .core_reset_notice(core_reset_seen),
+    .core_idle_notice(1'b0),
     .retired_gray(retired_gray),
     .framing_gray(framing_gray),
     .saturation_gray(saturation_gray)
