@@ -8,6 +8,12 @@ Cases 10 to 12 came from a second reading of the plan and the requirements,
 cases 13 to 15 from the first full passes to GDS, and cases 16 and 17 from
 the hand-off of release 1.0.
 
+Cases 20 to 22 came from the review of release 1.2.1 and are acted on in the
+1.2 GHz grade. Cases 23 to 27 came from the review of the grade's plan and
+limits, by a reviewer who had the requirements, the plan and the measured
+figures of release 1.2.1. A row whose covering run has not yet been made on
+the grade is marked open.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 40 8 28 20
@@ -187,3 +193,79 @@ the hand-off of release 1.0.
        the APB block (Integration notes, Spare cells and Metal-only changes).
      - The ECO stage's list of used spares with each one's distance from its pins, and sign-off's
        ``frozen`` and ``slack`` on the release 1.2.1 layout.
+   * - 20
+     - The three flops of the IDLE change (``core_idle`` and both stages of ``u_idle_sync``) were
+       taken from spare flops in metal only and joined no scan chain, because a flop can join a chain
+       in metal only by changing its neighbours' SI nets and the chain lengths that the patterns rely
+       on. Scan tests none of them, and a stuck fault on them shows only through the IDLE bit.
+     - medium
+     - Fixed in release 1.3. The register and its synchronizer are RTL flops, swapped for scan flops and
+       stitched by location with the others, so ``scan_shift.sh`` counts them in the chains
+       (specification, Idle status).
+     - Open (not run yet). ``scan_shift.sh`` through every chain of the grade's final netlist, and the
+       floorplan check's chain count, which must find ``core_idle`` and both synchronizer stages on a
+       chain and no flop of a metal-only change left out.
+   * - 21
+     - Release 1.2.1 keeps the core_clk port registers within 43.0 ps at SS against a limit of 45.5 ps
+       (5% of 909 ps), a margin of 2.5 ps. The grade's limit is 41.6 ps (5% of 833 ps), so the same
+       tree misses it by 1.4 ps.
+     - high
+     - To be fixed in the grade's clock tree, which must bring the port registers within 41.6 ps at
+       every corner. The limit is not relaxed (specification, Floorplan and sizes).
+     - Open (not run yet). Sign-off's ``clocks`` check on the grade's layout, with its port register
+       skew, and ``check_clock_tree.tcl`` at SS and FF.
+   * - 22
+     - On release 1.2.1, ``report_bank_paths.tcl`` reads the worst hold on the flow's SPEF as +5.9 ps
+       at a scan input, while sign-off, which extracts the parasitics afresh, reads +9.8 ps at a lane
+       register (``lane_block[2].u_lane.low2_s2[6]`` to ``product2_s3[6]``). Nothing shows whether the
+       flow's slack errs the same way at the other endpoints, and the grade's repair works from it.
+     - medium
+     - The flow's slack is correlated with sign-off's at the worst 20 setup and the worst 20 hold
+       endpoints by ``scripts/correlate_slack.py``.
+     - Open (not run yet). ``correlate_slack.py`` on the grade's final database against the grade's
+       sign-off run.
+   * - 23
+     - The outline is fixed, and release 1.2 starts at 55.5% at the floorplan. A netlist only 4% larger
+       from the synthesis at 833 ps starts above the floorplan check's 57.5% and misses the starting
+       utilization of 56%, while the first plan of the grade allowed 5% more cell area.
+     - high
+     - Timing is taken from Vt first, since an SLVT cell has the footprint of its LVT twin, and the
+       scan-swapped netlist must start at 57.5% or less.
+     - Open (not run yet). The floorplan check's starting utilization (56% +/- 1.5) on every trial of
+       the grade.
+   * - 24
+     - The drop-in proof compared the pins with release 1.2's pin stage, which has no VDD or VSS pins,
+       because the M9 straps that the chip connects to are made at the power grid stage. The frozen
+       ports and pins would then fail on the supplies or hold none of them.
+     - high
+     - The frozen start is release 1.2's database at or after its power grid stage, namely the final
+       database that ``make base`` builds.
+     - Open (not run yet). Sign-off's ``frozen`` check on the grade, keeping ports, pins, pin order
+       and outline.
+   * - 25
+     - The goal of 392 ns at 833 ps leaves 470 cycles, 16 above the 454 of release 1.2.1. One stage
+       between the lanes' product registers and the VRF write costs about 11 cycles and a second about
+       11 more (about 476 cycles, 396.5 ns). The α path already takes all 14 cycles that the
+       requirements allow.
+     - high
+     - At most 470 cycles, with each stage costed from the schedule before it is added. The scalar
+       unit, the broadcast and the stall close by Vt, sizing and placement only (specification, Time
+       at each clock).
+     - Open (not run yet). Sign-off's ``ns_per_problem`` goal on the grade, the ``alpha_budget``
+       assertion of ``core_tb``, and ``FIGURE cycles_per_problem`` from ``test=workload``.
+   * - 26
+     - With the bench locked at release 1.2.1's, a sign-off run at the commit of release 1.0, 1.1, 1.2
+       or 1.2.1 finds another bench and no limits of the grade, so its lock check fails, while the
+       README says that each release is judged at its own commit.
+     - medium
+     - The README says that earlier releases rebuild from their own commits and that their verdicts
+       stand in their run records. The configuration of release 1.2.1 stays runnable at the head.
+     - Open (not run yet). A sign-off run of release 1.2.1's configuration at the head.
+   * - 27
+     - The grade's power draws 15% more current than release 1.2.1 through the same supply straps. The
+       slot's own static drop, which the chip adds to its own, then rises from about 1.0% to about
+       1.2%, and the integration notes would leave that change unstated.
+     - medium
+     - The slot keeps the requirements' limit of 3%, and the integration notes give the grade's drop
+       beside release 1.2.1's as a change that the chip sees (Integration notes, Power).
+     - Open (not run yet). Sign-off's ``ir`` check on the grade, with each bank counted at 4.4 mW.

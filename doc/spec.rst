@@ -9,6 +9,12 @@ Gauss-Seidel (GS) sweeps, with an iteration count of 1 to 8, starting from x = 0
 The block is one flat hard macro, ``mmse_slot``, clocked at 1.1 GHz, and the chip
 places twelve copies of it.
 
+Release 1.3 is the 1.2 GHz grade of the same macro, signed off as the level
+``mmse_slot_1g2`` with core_clk at 833 ps in function. It has the function,
+ports, outline and pins of release 1.2.1 and is built from the same RTL, and
+it drops into the place of a 1.2.1 slot on the chip. Where a figure below
+depends on the clock, it is given for both grades.
+
 The port list, stream framing and register map are in the interface description
 (Trierarch-MMSE slot interface). This document defines what the slot computes,
 to the bit, and how it is built.
@@ -220,7 +226,9 @@ Throughput and latency
 ----------------------
 
 A CG iteration takes 117 cycles with four lanes, and a four-iteration CG problem
-must retire at most every 600 cycles when problems arrive back to back. The matrix-vector pass takes 256 / LANES cycles of issue.
+must retire at most every 600 cycles when problems arrive back to back. In the
+1.2 GHz grade such a problem must also retire at most every 392 ns, which is 470
+cycles at 833 ps. The matrix-vector pass takes 256 / LANES cycles of issue.
 
 Schedule
 ^^^^^^^^
@@ -298,13 +306,71 @@ the broadcast register reaches every lane's operand register in one cycle. α an
 β share that register (``u_scalar`` step bits). In the routed layout of release
 1.0, 29 buffers sit on its paths to the 136 lane operand register inputs
 besides the lanes' operand select logic, at most two of them on any one path, and
-the worst of these paths has 461 ps of setup slack at SS.
+the worst of these paths has 461 ps of setup slack at SS at 909 ps.
+
+The 1.2 GHz grade keeps the same 14 cycles, which are all that the α path is
+allowed. The scalar unit, the broadcast and the stall must therefore meet
+833 ps without a further stage.
 
 Latency is counted from the last beat of a frame to the last beat of its
 solution, with ``sol_tready`` held high and no other problem in the slot. It is
 at most 300 + 150 · count cycles for CG, 300 + 450 · count cycles for GS and 300
 cycles for a frame with a framing error. These bounds hold for four lanes only,
 because the LANES parameter changes the schedule.
+
+Time at each clock
+^^^^^^^^^^^^^^^^^^
+
+The schedule and the bounds are counted in core_clk cycles. Both grades run the
+present RTL and have the same cycle figures, which come to these times:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (four lanes)
+     - Cycles
+     - Release 1.2.1, 909 ps
+     - 1.2 GHz grade, 833 ps
+   * - One CG iteration
+     - 117
+     - 106.4 ns
+     - 97.5 ns
+   * - Four-iteration CG problems back to back, by the schedule
+     - 454
+     - 412.7 ns
+     - 378.2 ns
+   * - Bound for four-iteration CG problems back to back
+     - 600, and 470 in the grade
+     - 545.4 ns
+     - 392 ns (600 cycles would be 499.8 ns)
+   * - One GS sweep
+     - 272
+     - 247.2 ns
+     - 226.6 ns
+   * - Latency bound, CG
+     - 300 + 150 · count
+     - 272.7 + 136.35 · count ns
+     - 249.9 + 124.95 · count ns
+   * - Latency bound, GS
+     - 300 + 450 · count
+     - 272.7 + 409.05 · count ns
+     - 249.9 + 374.85 · count ns
+   * - Latency bound, framing error
+     - 300
+     - 272.7 ns
+     - 249.9 ns
+   * - α path
+     - 14
+     - 12.7 ns
+     - 11.7 ns
+
+The grade's bound leaves 16 cycles above the present schedule. A pipeline stage
+added to meet 833 ps lengthens every pass whose results it delays. One stage
+between the lanes' product registers and the vector register file write costs
+about 11 cycles of a four-iteration problem, and a second one would take the
+problem past 470 cycles. A stage is therefore added only where placement shows
+a path whose logic cannot meet 833 ps, after its cost in cycles has been
+counted against that bound, and the schedule and this table are then restated.
 
 Idle status
 -----------
@@ -314,7 +380,8 @@ problem: no frame is being taken, none is loaded, solved or queued, and the
 output FIFO and its skid are empty. Software that clears ENABLE polls IDLE to
 know that the last solution has left before it resets or reprograms the slot.
 Release 1.2.1 also moves the version in ID from 0x01 to 0x02 (0x4D4D5302).
-Releases up to 1.2 read STATUS bit 1 as 0 and ID as 0x4D4D5301.
+Releases up to 1.2 read STATUS bit 1 as 0 and ID as 0x4D4D5301. The 1.2 GHz
+grade has the function of release 1.2.1 and reads the same STATUS and ID.
 
 IDLE is kept in one core_clk register, ``core_idle`` in ``mmse_slot``, and
 reaches the APB block through a two-flop synchronizer. The register loads 1 at
@@ -327,8 +394,10 @@ the cycle after the FIFO fills and hold it until the last one has left, so a
 stall with that register empty is always starvation. The solver starves only
 when it holds no problem and no copy is in flight, and a slot stays in use from
 the first beat of its frame until the solver's last read of it. Every term is a
-register that the slot already has, so that release 1.2.1 can be made as a
-metal-only change on spare cells.
+register that the slot already has, which let release 1.2.1 be made as a
+metal-only change on spare cells. From release 1.3 on, the register and its
+synchronizer are part of the RTL, and their three flops are scan flops in the
+chains like the other registers.
 
 Seen from the ports, IDLE behaves as follows:
 
@@ -360,6 +429,7 @@ Resets
 Each clock domain has its own reset: ``core_rst_n`` for core_clk and
 ``apb_rst_n`` for apb_clk, both active low and asynchronous at the pins. Each is
 held low for at least 8 cycles of apb_clk (80 ns) while both clocks run. The
+same length holds in the 1.2 GHz grade, whose apb_clk is unchanged. The
 logic of a domain is reset synchronously, from the second rising edge of its
 clock after the pin falls until the second rising edge after the pin rises.
 
@@ -414,8 +484,10 @@ Only these signals cross:
 Rules for the Gray counts:
 
 - The core-side Gray count moves at most one step in 32 core_clk cycles, so that
-  the APB side never samples two steps at once. Events that come faster are
-  counted in a binary count beside it and passed on one step at a time.
+  the APB side never samples two steps at once. The 32 cycles are 29.1 ns at
+  909 ps and 26.7 ns at 833 ps, more than two apb_clk periods in both grades.
+  Events that come faster are counted in a binary count beside it and passed on
+  one step at a time.
 - The core-side counts are cleared only when the core is in reset and the APB
   reset notice is also present, that is, in a reset of both domains. A reset of
   one domain alone never makes a Gray count jump.
@@ -563,22 +635,41 @@ misses the bound of 600 cycles a problem. The outline was sized from the
 four-lane netlist and is fixed from RTL freeze on, so the floorplan stage sets
 it as numbers and the floorplan check reports the utilization that results.
 
-Timing budgets at 909 ps, with 27 ps of setup uncertainty:
+Timing budgets, with 27 ps of setup uncertainty in both grades:
 
 .. list-table::
    :header-rows: 1
 
    * - Path
-     - Budget inside the block
+     - Release 1.2.1, 909 ps
+     - 1.2 GHz grade, 833 ps
    * - Gram inputs (360 ps outside)
-     - 522 ps less the first flop's setup, counted from the mean clock arrival; the first flop stands at the west pins
+     - 522 ps less the first flop's setup
+     - 446 ps less the first flop's setup
    * - Solution outputs (450 ps outside)
-     - 432 ps from the mean clock arrival, last flop at the east pins
+     - 432 ps
+     - 356 ps
    * - APB (5 ns outside, 10 ns period)
      - 4.97 ns each way
-   * - Scan ports in func, and every port in shift
-     - 60% of the period of the port's clock
-   * - Bank read
-     - 218 ps clock to output in the banks' typical model, 240 ps with the 10% derate, leaving about 640 ps to the capture register
+     - 4.97 ns each way
+   * - Scan ports in func (60% of the period of the port's clock)
+     - 545 ps on core_clk, 6 ns on apb_clk
+     - 500 ps on core_clk, 6 ns on apb_clk
+   * - Every port in shift (5 ns period)
+     - 60% of the period, 3 ns
+     - 60% of the period, 3 ns
+   * - Port register skew, at every corner
+     - at most 45.5 ps (5% of the period)
+     - at most 41.6 ps
+   * - Bank read (218 ps clock to output in the banks' typical model, 240 ps with the 10% derate)
+     - about 640 ps to the capture register
+     - about 565 ps to the capture register
    * - Stall
      - one cycle from the stall register through a buffer tree to about 200 clock-gate enables across the die, less the gate's setup and its early clock
+     - the same path in one cycle of 833 ps
+
+The port budgets count from the mean clock arrival at the port registers. The
+first flop of a Gram input stands at the west pins and the last flop of a
+solution output at the east pins. The outside delays are the neighbours' own
+and stay in picoseconds in the 1.2 GHz grade, so the whole 76 ps by which the
+period shrinks comes out of the budget inside the block.

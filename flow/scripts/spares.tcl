@@ -22,6 +22,11 @@ set ties_per_cluster 3
 set columns 8
 set rows 6
 
+# A change of the register map decodes the word address in NOR3 and NAND3
+# trees, so the clusters within the plan's 20 um reach of the APB pins carry
+# a second NAND3 and NOR3. The APB block is placed against those pins.
+set decode_kinds {NAND3xp33 NOR3xp33}
+
 # keep-outs: each bank with its halo and the hold buffer band at its pins
 set keepouts {}
 foreach inst [$block getInsts] {
@@ -74,6 +79,37 @@ for {set row 0} {$row < $rows} {incr row} {
     lappend sites [list [format c%d_r%d $column $row] $x $y]
   }
 }
+
+# clusters in reach of the APB pins
+set apb_x0 1e9
+set apb_y0 1e9
+set apb_x1 -1e9
+set apb_y1 -1e9
+foreach bterm [$block getBTerms] {
+  if {![string match apb_* [$bterm getName]] || [$bterm getFirstPinPlacementStatus] in {NONE UNPLACED}} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set apb_x0 [expr {min($apb_x0, double([$box xMin]) / $dbu)}]
+  set apb_y0 [expr {min($apb_y0, double([$box yMin]) / $dbu)}]
+  set apb_x1 [expr {max($apb_x1, double([$box xMax]) / $dbu)}]
+  set apb_y1 [expr {max($apb_y1, double([$box yMax]) / $dbu)}]
+}
+if {$apb_x0 > $apb_x1} {
+  error "spares: no placed APB pin"
+}
+set decode_reach 20.0
+set decode_clusters {}
+foreach site $sites {
+  lassign $site name x y
+  set dx [expr {max($apb_x0 - $x, 0.0, $x - $apb_x1)}]
+  set dy [expr {max($apb_y0 - $y, 0.0, $y - $apb_y1)}]
+  if {hypot($dx, $dy) <= $decode_reach} {
+    lappend decode_clusters $name
+  }
+}
+puts [format "spares: clusters %s within %.1f um of the APB pins (%.1f to %.1f um at y %.1f) hold a second %s" \
+  [join $decode_clusters { }] $decode_reach $apb_x0 $apb_x1 $apb_y0 [join $decode_kinds { and }]]
 
 # legal places
 # Only taps and endcaps are placed yet. A cluster takes the five rows
@@ -165,9 +201,13 @@ foreach site $sites {
     lappend ties $net
     lappend members $tie
   }
+  set cluster_kinds $kinds
+  if {$name in $decode_clusters} {
+    lappend cluster_kinds {*}$decode_kinds
+  }
   set cells {}
   set counts {}
-  foreach kind $kinds {
+  foreach kind $cluster_kinds {
     dict incr counts $kind
     set count [dict get $counts $kind]
     set inst [odb::dbInst_create $block [$db findMaster ${kind}_ASAP7_75t_L] ecospare_${name}_[string tolower $kind]_$count]
