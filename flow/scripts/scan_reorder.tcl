@@ -187,14 +187,26 @@ dict for {chain names} [lsort -stride 2 -integer -index 0 [dict get $chains]] {
       set output_load $bterm
     }
   }
+  # Timing repair may put a buffer ahead of the port's own buffer.
   foreach iterm [$tail_net getITerms] {
     set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
-      foreach bterm [[[$inst getFirstOutput] getNet] getBTerms] {
+    for {set depth 0} {$depth < 4 && [$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {incr depth} {
+      set buffered [[$inst getFirstOutput] getNet]
+      foreach bterm [$buffered getBTerms] {
         if {[$bterm getName] eq "scan_out\[$chain\]"} {
           set output_load $iterm
         }
       }
+      set loads {}
+      foreach load [$buffered getITerms] {
+        if {[$load isInputSignal]} {
+          lappend loads $load
+        }
+      }
+      if {[llength $loads] != 1} {
+        break
+      }
+      set inst [[lindex $loads 0] getInst]
     }
   }
   if {$output_load eq ""} {
