@@ -72,3 +72,4 @@ rebuild_1_2,bf63c7a,detail_route,8.5,0.0,9.8,0,0,11361.7,85811,make base: releas
 release_1_2_1_eco,e218160,eco,8.5,,9.8,0,0,11361.7,85811,make metal_eco on the rebuilt base: 21 spares; 64 nets routed; 0 violations; 1010 s at 3 threads; DEF equal to eco11
 release_1_2_1,e218160,signoff,8.5,,9.8,0,0,11361.7,85811,make signoff on the rebuilt base: 61.5 min; signoff run --record SIGNOFF PASS 29 checks; frozen 0 changes; 94 nets rerouted; own checks 9 of 10 (final_floorplan looked in the wrong folder; passed at f022953)
 signoff_release_1_2_1_release,ec9e3c2,signoff,8.5,,9.8,0,0,11361.7,85811,signoff run --release on the release_1_2_1 build from a clean clone: SIGNOFF PASS 30 checks; 22 min
+g1_place,9a1c113,place,-11.1,-979.6,-13.7,,,11374.7,88531,1.2 GHz grade first trial: release 1.2 flow at 833 ps with the 1.2.1 function in RTL; SLVT 3.6%; 441 endpoints below 0 and 1239 within 10 ps; worst groups lane right to low/high -11.1 and product to VRF -5.6; stall +178.2 broadcast +381.2; floorplan 55.6% (56.1% with spares)

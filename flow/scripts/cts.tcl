@@ -66,11 +66,11 @@ clock_tree_synthesis \
   -repair_clock_nets
 set_max_fanout 10000 [current_design]
 
-# Follows a clock from its port through buffers and inverters, never
-# through a clock gate, and returns every net on the way.
-proc ungated_nets {block port} {
+# Follows a clock net through buffers and inverters, never through a clock
+# gate, and returns every net on the way.
+proc nets_below {top} {
   set nets {}
-  set front [list [[$block findBTerm $port] getNet]]
+  set front [list $top]
   while {[llength $front] > 0} {
     set next {}
     foreach net $front {
@@ -91,6 +91,10 @@ proc ungated_nets {block port} {
     set front $next
   }
   return $nets
+}
+
+proc ungated_nets {block port} {
+  return [nets_below [[$block findBTerm $port] getNet]]
 }
 
 proc net_driver {net} {
@@ -136,10 +140,10 @@ proc port_register_arrival {inst {side max}} {
   return [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
 }
 
-# ungated nets of core_clk with the arrivals at their driver, as {net inst slow fast}
-proc tap_candidates {block} {
+# nets with the arrivals at their driver, as {net inst slow fast}
+proc tap_candidates {nets} {
   set candidates {}
-  foreach net [ungated_nets $block core_clk] {
+  foreach net $nets {
     set driver [net_driver $net]
     if {$driver eq ""} {
       continue
@@ -315,7 +319,7 @@ for {set round 0} {$round < 4} {incr round} {
       dict lappend branches $tap $arrival
     }
   }
-  set candidates [tap_candidates $block]
+  set candidates [tap_candidates [ungated_nets $block core_clk]]
   set loads {}
   set moves {}
   set moved 0
@@ -398,7 +402,7 @@ puts [format "cts: core_clk registers %.1f to %.1f ps after the moves" [lindex $
 # measured, and the choice made again. Every round's tap is measured, and
 # the one that came nearest is kept, since a new tap moves the gate's delay.
 estimate_parasitics -placement
-set candidates [tap_candidates $block]
+set candidates [tap_candidates [ungated_nets $block core_clk]]
 set banks {}
 foreach entry $bank_gates {
   lassign $entry bank gate
@@ -469,6 +473,153 @@ foreach entry $banks {
 # chains in tree order
 source [file join [file dirname [info script]] scan_reorder.tcl]
 
+# port registers to the mean
+# Scan reorder links each leaf to the one whose capture clock trails least,
+# so every chain ends on about the latest leaf that it holds, and the tail
+# that drives scan_out is a port register. Release 1.2.1 ended chain 3 on a
+# VRF x register 43 ps after the mean arrival at SS, against 41.6 ps allowed
+# at 833 ps. Each core_clk register on a port path that lies more than 15 ps
+# from the mean, late at SS or early at FF, is moved to another net of its
+# own branch within 30 um: below its own clock gate, so that its enable
+# stays, or among the ungated nets. A gate's own output is left out, since a
+# register there delayed the 35 others of its branch by 9 ps at SS. The
+# smallest move that lands within 15 ps at both corners is taken, else the
+# one nearest the mean, and a move that gains less than 5 ps or leaves over
+# 40 ps of slew is undone. A late register moved earlier loses as much setup
+# on its own inputs, which the repair below sees.
+estimate_parasitics -placement
+set slow_arrivals {}
+set fast_arrivals {}
+set clocked {}
+foreach pin [all_registers -clock_pins] {
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  set master [$inst getMaster]
+  set clocks [get_property $pin clocks]
+  if {[$master isBlock] || [string match ICG* [$master getName]] || [llength $clocks] == 0
+      || [get_name [lindex $clocks 0]] ne "core_clk"} {
+    continue
+  }
+  set slow [pin_arrival $pin max]
+  set fast [pin_arrival $pin min]
+  if {$slow ne "" && $fast ne ""} {
+    lappend slow_arrivals $slow
+    lappend fast_arrivals $fast
+    dict set clocked [get_full_name [$pin instance]] $pin
+  }
+}
+set slow_mean [expr {[tcl::mathop::+ {*}$slow_arrivals] / double([llength $slow_arrivals])}]
+set fast_mean [expr {[tcl::mathop::+ {*}$fast_arrivals] / double([llength $fast_arrivals])}]
+
+set port_registers {}
+set inputs {}
+foreach port [get_ports -filter "direction==input"] {
+  if {[get_name $port] ni {core_clk apb_clk scan_en}} {
+    lappend inputs $port
+  }
+}
+foreach end [get_fanout -from $inputs -flat -endpoints_only] {
+  set name [get_full_name [$end instance]]
+  if {[dict exists $clocked $name]} {
+    dict set port_registers $name 1
+  }
+}
+foreach start [get_fanin -to [get_ports -filter "direction==output"] -flat -startpoints_only] {
+  if {[get_property $start is_register_clock]} {
+    set name [get_full_name [$start instance]]
+    if {[dict exists $clocked $name]} {
+      dict set port_registers $name 1
+    }
+  }
+}
+
+set ungated {}
+foreach net [ungated_nets $block core_clk] {
+  dict set ungated [$net getName] 1
+}
+set ungated_candidates [tap_candidates [ungated_nets $block core_clk]]
+set band 15
+set moves {}
+foreach name [dict keys $port_registers] {
+  set pin [dict get $clocked $name]
+  set slow_offset [expr {[pin_arrival $pin max] - $slow_mean}]
+  set fast_offset [expr {[pin_arrival $pin min] - $fast_mean}]
+  if {max(abs($slow_offset), abs($fast_offset)) <= $band} {
+    continue
+  }
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+  set net [$iterm getNet]
+  set driver [net_driver $net]
+  set driver_pin [sta::find_pin "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+  set slow_load [expr {[pin_arrival $pin max] - [pin_arrival $driver_pin max]}]
+  set fast_load [expr {[pin_arrival $pin min] - [pin_arrival $driver_pin min]}]
+
+  # its branch, from the clock gate above it down
+  set top $net
+  while {![dict exists $ungated [$top getName]]} {
+    set above [net_driver $top]
+    set master [[[$above getInst] getMaster] getName]
+    if {[string match ICG* $master]} {
+      break
+    }
+    set top [[[$above getInst] findITerm A] getNet]
+  }
+  if {[dict exists $ungated [$top getName]]} {
+    set candidates $ungated_candidates
+  } else {
+    set candidates [tap_candidates [nets_below $top]]
+  }
+
+  lassign [$inst getLocation] x y
+  set best ""
+  foreach candidate $candidates {
+    lassign $candidate candidate_net candidate_inst slow fast
+    lassign [$candidate_inst getLocation] candidate_x candidate_y
+    if {$candidate_net eq $net || [string match ICG* [[$candidate_inst getMaster] getName]]
+        || double(abs($candidate_x - $x) + abs($candidate_y - $y)) / $dbu > 30} {
+      continue
+    }
+    set slow_error [expr {$slow + $slow_load - $slow_mean}]
+    set fast_error [expr {$fast + $fast_load - $fast_mean}]
+    set error [expr {max(abs($slow_error), abs($fast_error))}]
+    set cost [expr {$error <= $band ? abs($slow_error - $slow_offset) : 1e6 + $error}]
+    if {$best eq "" || $cost < $best_cost} {
+      set best $candidate_net
+      set best_cost $cost
+    }
+  }
+  if {$best eq ""} {
+    puts [format "cts: %s %+.1f ps at SS, %+.1f ps at FF, no net of its branch within reach" $name $slow_offset $fast_offset]
+    continue
+  }
+  $iterm disconnect
+  $iterm connect $best
+  lappend moves [list $name $iterm $net [expr {max(abs($slow_offset), abs($fast_offset))}]]
+  puts [format "cts: %s %+.1f ps at SS, %+.1f ps at FF, from %s to %s" $name $slow_offset $fast_offset \
+    [$net getName] [$best getName]]
+}
+estimate_parasitics -placement
+set undone 0
+foreach move $moves {
+  lassign $move name iterm net before
+  set pin [dict get $clocked $name]
+  set slow_offset [expr {[pin_arrival $pin max] - $slow_mean}]
+  set fast_offset [expr {[pin_arrival $pin min] - $fast_mean}]
+  set slew [get_property $pin slew_max]
+  set verdict kept
+  if {max(abs($slow_offset), abs($fast_offset)) > $before - 5 || $slew > 40} {
+    $iterm disconnect
+    $iterm connect $net
+    incr undone
+    set verdict "moved back"
+  }
+  puts [format "cts: %s now %+.1f ps at SS, %+.1f ps at FF, slew %.1f ps, %s" $name $slow_offset $fast_offset $slew $verdict]
+}
+if {$undone > 0} {
+  estimate_parasitics -placement
+}
+puts "cts: [dict size $port_registers] port registers on core_clk, [llength $moves] moved, $undone moved back"
+
 write_db $build_dir/cts/4_1_tree.odb
 
 # constraints on the built tree
@@ -485,7 +636,9 @@ report_worst_slack -min
 report_tns
 
 # repair
-# Setup is repaired at SS and hold at FF. Hold keeps 15 ps in hand: the first
+# Setup is repaired at SS and hold at FF, setup first by Vt and then with
+# 15 ps in hand, since the placement estimate read the routed setup up to
+# 20 ps optimistic in release 1.2.1. Hold keeps 15 ps in hand: the first
 # pass to GDS lost 6 ps of hold from global route to detailed route, a
 # session with the FF views alone reads 2 to 4 ps less than this two-corner
 # one, and at a 6 ps margin detailed placement already left 3.5 to 5.4 ps.
@@ -494,7 +647,10 @@ report_tns
 # repaired together with function.
 repair_design
 estimate_parasitics -placement
-repair_timing -setup -skip_last_gasp
+source [file join [file dirname [info script]] vt_swap.tcl]
+swap_to_slvt 20 0.20
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 15 -skip_last_gasp
 estimate_parasitics -placement
 # The banks' inputs lost 12 ps of hold from this estimate to the routed
 # layout of release 1.1 (u_bank1 wd_in[4], repaired to 15 ps here and

@@ -24,10 +24,19 @@ set_max_fanout 20 [current_design]
 buffer_ports
 estimate_parasitics -placement
 
-# electrical repair, then setup
+# electrical repair
 repair_design
 estimate_parasitics -placement
-repair_timing -setup -skip_last_gasp
+
+# Vt by slack, then sizing and buffering
+# The placement estimate reads setup up to 20 ps better than the routed
+# parasitics, so cells on paths within 25 ps take SLVT first, which keeps
+# their footprint. Repair then sizes and buffers what is left, with 10 ps in
+# hand for the tree.
+source [file join [file dirname [info script]] vt_swap.tcl]
+swap_to_slvt 25 0.20
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 10 -skip_last_gasp
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns
