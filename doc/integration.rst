@@ -274,8 +274,8 @@ off the banks was 53% to 63% full. A cluster adds 2.4 um² to such a square.
      - 2 each
      - 192
    * - NAND3xp33, NOR3xp33
-     - 1 each
-     - 96
+     - 1 each, 2 each in c2_r5, c3_r5 and c4_r5 from release 1.3
+     - 96, 102 from release 1.3
    * - AOI21xp5, OAI21xp5, AOI22xp5, OAI22xp5
      - 1 each
      - 192
@@ -292,8 +292,8 @@ off the banks was 53% to 63% full. A cluster adds 2.4 um² to such a square.
      - 3
      - 144
    * - Total
-     - 22
-     - 1,056 cells, 114.07 um²
+     - 22, 24 in c2_r5, c3_r5 and c4_r5 from release 1.3
+     - 1,056 cells, 114.07 um²; 1,062 cells, 114.51 um² from release 1.3
 
 Every input of a spare, the clock, scan enable and scan data pins of the flops
 and the clock gate included, is on one of its cluster's three tie-low cells,
@@ -317,6 +317,20 @@ read. A cluster carries two flops and 17 gates, so any change of that size has
 spares of every kind within one cluster pitch of its logic. On the layout of
 release 1.2 (run ``release_1_2``) the spares are 1.2% of the 85,811 cells and
 1.0% of the 11,361.7 um² of cell area.
+
+From release 1.3 the three clusters within 20 um of the APB pins (c2_r5, c3_r5
+and c4_r5, below the pins from 52.7 to 86.5 um on the north edge) hold a second
+NAND3xp33 and NOR3xp33. A change of the register map decodes the word address
+(``apb_paddr[11:2]``) in three-input gates. Release 1.2.1 used four NOR3 and
+three NAND3, five of them on the read path beside the APB block, where a cluster
+of the 1.2 mix holds one of each, so the NOR3 of ``read_page_high`` came from
+c1_r5, 25.0 um from the mean of its pins. The spare choice of the metal-only
+stage, run again on the release 1.2 layout with the six added cells, takes every
+three-input gate of that read path from c2_r5 and c3_r5, none more than 12.5 um
+from its pins, and leaves seven of the twelve three-input gates of the three
+clusters free. The core side of the change found its NAND3 and NOR3 within
+12.1 um, so the other clusters keep their mix. The added cells go in the fifth
+row of their cluster, which held only the two flops, so no cluster grows wider.
 
 Metal-only changes
 ------------------

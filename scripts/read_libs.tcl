@@ -1,7 +1,9 @@
 # Reads the platform's Liberty views of one corner (SS, TT or FF) for every
 # Vt flavour and macro that the loaded database uses, or the files that
-# LIB_FILES names, and returns the list read.
-proc read_corner_libs {corner} {
+# LIB_FILES names, and returns the list read. A command given as the second
+# argument is called with each platform file and gives the file to read in
+# its place. The files that LIB_FILES names are read as they are.
+proc read_corner_libs {corner {substitute {}}} {
   set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
   suppress_message STA 1212
   suppress_message ORD 2056
@@ -29,6 +31,9 @@ proc read_corner_libs {corner} {
     # the banks have a typical view only, used at every corner
     foreach macro [lsort -unique $macros] {
       lappend files $lib_dir/$macro.lib
+    }
+    if {$substitute ne ""} {
+      set files [lmap file $files {{*}$substitute $file}]
     }
   }
   foreach file $files {

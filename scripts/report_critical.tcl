@@ -27,7 +27,73 @@ set lane_pattern [expr {[info exists ::env(LANE_REGISTERS)] ? $::env(LANE_REGIST
 
 read_db $::env(ODB)
 source [file join [file dirname [info script]] read_libs.tcl]
-set lib_files [read_corner_libs $corner]
+
+# Gives a copy of a SEQ view in which the condition of every clock gate's
+# CLK to GCLK fall arc is taken out, and any other view as it is.
+proc clock_gate_view {folder file} {
+  if {![string match *_SEQ_* [file tail $file]]} {
+    return $file
+  }
+  set channel [open $file]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  set cell ""
+  set cut {}
+  set previous ""
+  set index 0
+  foreach line $lines {
+    set text [string trim $line]
+    if {[regexp {^cell\s*\(\s*([^ )]+)} $text -> cell]} {
+      if {[string match ICG* $cell]} {
+        dict set cut $cell 0
+      }
+    } elseif {[string match ICG* $cell] && $previous eq {timing_type : combinational_fall;}
+              && $text eq {when : "(ENA) + (!ENA * SE)";}} {
+      lset lines $index ""
+      dict incr cut $cell
+    }
+    if {$text ne ""} {
+      set previous $text
+    }
+    incr index
+  }
+  if {[dict size $cut] == 0} {
+    error "no clock gate in $file"
+  }
+  dict for {name count} $cut {
+    if {$count != 1} {
+      error "$name in $file has $count conditional CLK to GCLK fall arcs, not 1"
+    }
+  }
+  set copy [file join $folder [file tail $file]]
+  set channel [open $copy w]
+  puts -nonewline $channel [join $lines "\n"]
+  close $channel
+  return $copy
+}
+
+# Liberty
+# In shift, scan_en holds SE of every clock gate at 1. The kit's SEQ views
+# give the gates' CLK to GCLK fall arc the condition ENA + !ENA * SE, which
+# OpenSTA then finds true, and a true condition disables the unconditional
+# CLK to GCLK arc that carries the rising edge, so no gated register would be
+# clocked. Shift therefore reads copies without that condition, written to a
+# temporary folder and removed once read.
+set gate_views {}
+if {$mode eq "shift"} {
+  set folder [file join [expr {[info exists ::env(TMPDIR)] ? $::env(TMPDIR) : "/tmp"}] report_critical_[pid]]
+  file mkdir $folder
+  set status [catch {read_corner_libs $corner [list clock_gate_view $folder]} result]
+  set gate_views [glob -nocomplain -tails -directory $folder *]
+  file delete -force $folder
+  if {$status} {
+    puts "report_critical: FAIL, the clock gate views for shift: $result"
+    exit 1
+  }
+  set lib_files $result
+} else {
+  set lib_files [read_corner_libs $corner]
+}
 
 # exceptions as loaded
 # Every exception command is wrapped while the constraints are read, so that
@@ -93,6 +159,9 @@ puts "report_critical: read $::env(ODB), SDC $::env(SDC) as mode $mode, corner $
 if {[llength $derates] == 0} {
   puts "report_critical: FAIL, the SDC sets no timing derate"
   exit 1
+}
+if {$mode eq "shift"} {
+  puts "report_critical: shift reads [llength $gate_views] SEQ views without the clock gates' CLK to GCLK fall condition[expr {[llength $gate_views] ? " ([join [lsort $gate_views] {, }])" : ""}]"
 }
 puts "report_critical: derates [join $derates {; }]"
 puts "report_critical: clock reconvergence pessimism removal [expr {[sta::crpr_enabled] ? "on, [sta::crpr_mode]" : "off"}]"
@@ -416,6 +485,34 @@ proc check_exceptions {group ends cells capture_clock first} {
   return $touching
 }
 
+proc timed_count {starts ends delay} {
+  set count 0
+  foreach path_end [find_timing_paths -from $starts -to $ends -path_delay $delay -unconstrained \
+    -group_path_count [expr {[llength $ends] + 10}] -endpoint_path_count 1] {
+    if {![$path_end is_unconstrained]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# endpoints timed with scan_en at 0
+# A clock gate that still blocks the rising edge with SE at 1 leaves its
+# registers out of the count in shift, so shift must time at least as many
+# endpoints of each group as the same session times with function's value of
+# scan_en.
+set floor {}
+if {$mode eq "shift"} {
+  set_case_analysis 0 [get_ports scan_en]
+  dict for {group spec} $groups {
+    lassign $spec starts ends
+    foreach side {setup hold} delay {max min} {
+      dict set floor $group $side [expr {[llength $starts] && [llength $ends] ? [timed_count $starts $ends $delay] : 0}]
+    }
+  }
+  set_case_analysis 1 [get_ports scan_en]
+}
+
 set failures {}
 set core_period [[sta::find_clock core_clk] period]
 dict for {group spec} $groups {
@@ -465,30 +562,22 @@ dict for {group spec} $groups {
       }
     }
     set excepted [lsort -unique $excepted]
-    # In shift, scan_en holds every scan flop's SE at 1, which leaves its D
-    # input without a check, so those endpoints do not exist in that mode.
     set untimed {}
-    set held 0
     foreach pin $ends {
-      if {[dict exists $timed [get_full_name $pin]]} {
-        continue
-      }
-      set select [get_pins -quiet -of_objects [$pin instance] -filter "lib_pin_name==SE"]
-      if {[get_property $pin lib_pin_name] eq "D" && $select ne "" && [sta::pin_sim_logic_value $select] eq "1"} {
-        incr held
-      } else {
+      if {![dict exists $timed [get_full_name $pin]]} {
         lappend untimed [get_full_name $pin]
       }
     }
-    if {$held > 0} {
-      puts "report_critical: $held $group endpoints have no check in mode $mode, because their flops' SE is held at 1"
-    }
-    if {$worst eq "" && $held == [llength $ends] && [llength $excepted] == 0} {
-      puts "$group $side $mode $corner unchecked"
-      continue
+    set reference ""
+    if {[dict exists $floor $group $side]} {
+      set reference ", [dict get $floor $group $side] with scan_en at 0"
+      if {[dict size $timed] < [dict get $floor $group $side]} {
+        lappend failures "$group $side: [dict size $timed] endpoints timed in mode $mode, fewer than the [dict get $floor $group $side] timed with scan_en at 0"
+      }
     }
     if {$worst eq ""} {
       puts "$group $side $mode $corner none"
+      puts "report_critical: $group $side timed at 0 of [llength $ends] endpoints$reference"
       lappend failures "$group $side has no timed path"
       foreach item [lrange $excepted 0 4] {
         lappend failures "$group $side: an exception covers $item"
@@ -497,7 +586,7 @@ dict for {group spec} $groups {
     }
     set slack_ns [expr {[$worst slack] * 1e9}]
     puts [format "%s %s %s %s %.3f ns" $group $side $mode $corner $slack_ns]
-    puts "report_critical: $group $side timed at [dict size $timed] of [llength $ends] endpoints"
+    puts "report_critical: $group $side timed at [dict size $timed] of [llength $ends] endpoints$reference"
     puts "report_critical: worst $group $side path from [get_full_name [[[$worst path] start_path] pin]] to [get_full_name [$worst pin]]"
     path_excerpt $worst $side
     if {$slack_ns < 0} {
