@@ -73,3 +73,8 @@ release_1_2_1_eco,e218160,eco,8.5,,9.8,0,0,11361.7,85811,make metal_eco on the r
 release_1_2_1,e218160,signoff,8.5,,9.8,0,0,11361.7,85811,make signoff on the rebuilt base: 61.5 min; signoff run --record SIGNOFF PASS 29 checks; frozen 0 changes; 94 nets rerouted; own checks 9 of 10 (final_floorplan looked in the wrong folder; passed at f022953)
 signoff_release_1_2_1_release,ec9e3c2,signoff,8.5,,9.8,0,0,11361.7,85811,signoff run --release on the release_1_2_1 build from a clean clone: SIGNOFF PASS 30 checks; 22 min
 g1_place,9a1c113,place,-11.1,-979.6,-13.7,,,11374.7,88531,1.2 GHz grade first trial: release 1.2 flow at 833 ps with the 1.2.1 function in RTL; SLVT 3.6%; 441 endpoints below 0 and 1239 within 10 ps; worst groups lane right to low/high -11.1 and product to VRF -5.6; stall +178.2 broadcast +381.2; floorplan 55.6% (56.1% with spares)
+g1_cts,3ac236a,cts,-17.3,-3653.5,12.2,,,,,g1 after the tree and the 1.2 repair (no setup margin); -79.8 ps before repair; stopped before its database was written (its script was replaced under it)
+g2_place,82b96a9,place,4.1,0.0,-13.7,,,11360.2,88434,g1 placement with Vt by slack first (7949 cells to SLVT under 25 ps) and setup repair with 10 ps in hand; SLVT 9.6%; resize +10.0 before legalisation
+g2_cts,82b96a9,cts,2.7,0.0,12.2,,,,,port registers to the mean (11 moved); Vt by slack under 20 ps (4357 more cells) and 15 ps setup margin; -69.7 ps before repair; SLVT 14.3%
+signoff_1_2_1_head,9a1c113,signoff,8.5,,9.8,0,0,11361.7,85811,release 1.2.1 built by the make of ec9e3c2 from the head (make signoff_1_2_1): ECO DEF equal to the signed-off one (869 s); signoff run signoff/mmse_slot.toml at the head SIGNOFF PASS 30 checks
+g2_global,82b96a9,global_route,-3.2,-11.7,15.0,0,,,,g2 at global route after repair (-26.9 before); no overflow; SLVT 19.9% before the repair's own 713 Vt swaps; a Vt pass by script ahead of this repair stopped with EST-0104 and was taken out

@@ -32,9 +32,6 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
 estimate_parasitics -global_routing
-source [file join [file dirname [info script]] vt_swap.tcl]
-swap_to_slvt 5 0.20
-estimate_parasitics -global_routing
 repair_timing -setup -skip_last_gasp
 estimate_parasitics -global_routing
 # the banks' inputs keep the tree stage's 10 ps more
