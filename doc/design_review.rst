@@ -260,7 +260,10 @@ the grade is marked open.
      - medium
      - The README says that earlier releases rebuild from their own commits and that their verdicts
        stand in their run records. The configuration of release 1.2.1 stays runnable at the head.
-     - Open (not run yet). A sign-off run of release 1.2.1's configuration at the head.
+     - ``make signoff_1_2_1`` at commit 9a1c113 (run ``signoff_1_2_1_head``): release 1.2.1 built by
+       the make of its own commit, its change equal byte for byte to the signed-off one, and
+       ``signoff run signoff/mmse_slot.toml`` at the head gave SIGNOFF PASS with 30 checks, the lock
+       and the record among them. The ten own checks of release 1.2.1 passed.
    * - 27
      - The grade's power draws 15% more current than release 1.2.1 through the same supply straps. The
        slot's own static drop, which the chip adds to its own, then rises from about 1.0% to about

@@ -476,6 +476,129 @@ ended at a bank's data input (+2.8 ps at FF on the banks' typical view). In
 release 1.2 every bank input holds at least 14.2 ps at FF, and the worst hold,
 +9.8 ps, is not a bank path.
 
+The 1.2 GHz grade
+-----------------
+
+A chip variant runs twelve slots at 1.2 GHz on the same top-level floorplan.
+Release 1.3 is that speed grade, signed off as the level ``mmse_slot_1g2``
+(``signoff/mmse_slot_1g2.toml``), and it drops into the place of a release
+1.2.1 slot. It has the same function (STATUS.IDLE, ID 0x4D4D5302), ports,
+outline, pin shapes, pin order and layers, the M9 supply straps included.
+Sign-off's ``frozen`` check holds its ports, pins, pin order and outline to
+those of release 1.2 rebuilt from its commit, whose pins release 1.2.1 kept.
+
+.. list-table:: What the chip sees of the grade
+   :header-rows: 1
+
+   * - Item
+     - Release 1.2.1
+     - 1.2 GHz grade
+   * - core_clk in function
+     - 909 ps
+     - 833 ps, uncertainty and derates unchanged
+   * - Port delays outside the slot
+     - Gram 360 ps, solution 450 ps, APB 5 ns
+     - the same picoseconds, so 446 ps inside for the Gram input less setup
+   * - Port register skew
+     - 45.5 ps allowed
+     - 41.6 ps allowed
+   * - Timing views, power, IR drop, clock latency at the pins
+     - as in Views and Power
+     - new figures, given with the grade's sign-off run
+   * - LEF, outline, pins, pin order, supply straps, function, registers
+     - as above
+     - unchanged
+
+Closure at 833 ps
+^^^^^^^^^^^^^^^^^
+
+The first trial (run ``g1``) synthesized and placed the 1.2.1 function with
+the flow of release 1.2, changing nothing but the period. Synthesis already
+maps for delay against a 600 ps target, so the netlist came out as before:
+55.6% at the floorplan (56.1% with the spares, 57.5% allowed). After
+placement repair, 441 endpoints missed setup at SS on the placement estimate,
+by 11.1 ps at worst, and 1,239 more were within 10 ps. By group
+(``scripts/path_groups.tcl``):
+
+.. list-table:: Worst setup at SS after placement, run ``g1``
+   :header-rows: 1
+
+   * - From, to
+     - Endpoints within 80 ps
+     - Worst slack
+   * - lane operand register to partial products (``right`` to ``low``, ``high``)
+     - 523
+     - -11.1 ps
+   * - scalar unit, inside
+     - 14
+     - -7.8 ps
+   * - reduction tree, inside
+     - 92
+     - -6.2 ps
+   * - lane product register to the VRF write
+     - 1,512
+     - -5.6 ps
+   * - lane shift to product register
+     - 128
+     - -3.5 ps
+   * - sequencer to lane operand registers
+     - 147
+     - -2.1 ps
+   * - stall register to the clock gate enables
+     - 155
+     - +178.2 ps
+   * - scalar step register to the lane operand registers (broadcast)
+     - 136
+     - +381.2 ps
+
+No path's logic is too deep for 833 ps: every group is within 12 ps at
+placement before any Vt change. No bank read path is among the 2,624
+endpoints within 80 ps, and the nearest port path keeps 66.8 ps (the core
+reset to ``sol_tvalid``). No pipeline stage is therefore added, and
+the schedule keeps its 454 cycles a four-iteration problem (378.2 ns). The α
+path keeps its 14 cycles. The closure takes, in this order:
+
+- Vt by slack. An SLVT cell has its LVT twin's footprint and pins, so a swap
+  costs no area and moves no cell. After electrical repair at placement, every
+  LVT logic cell on a setup path within 25 ps at SS takes its SLVT twin, and
+  again within 20 ps after the tree (``flow/scripts/vt_swap.tcl``). Flops,
+  clock gates and clock buffers stay LVT. The share is capped at 20% of the
+  cells by the script, against the 28% allowed, so that the repairs after it
+  keep room.
+- Sizing and buffering with margin. The placement estimate read release
+  1.2.1's routed setup up to 20 ps optimistic at its worst 20 endpoints
+  (``scripts/correlate_slack.py``), so placement repair keeps 10 ps and the
+  repair after the tree 15 ps in hand.
+- The tree. Its step that puts the port registers at the mean arrival
+  brings them within reach of the grade's 41.6 ps (Clocks). The tree costs
+  about 70 ps of setup on the worst paths before repair, most of it the skew
+  between the lane operand and partial-product clock gates' branches.
+- Synthesis and placement as in release 1.2: the 600 ps target of the
+  mapper, the flat netlist, and timing-driven placement by the data flow
+  between the banks.
+
+.. list-table:: Trials of the grade
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Placement, SS
+     - After the tree
+     - Global route
+     - SLVT
+   * - ``g1``
+     - release 1.2's flow at 833 ps
+     - -11.1 ps, 441 endpoints below 0
+     - -17.3 ps, TNS -3,654 ps
+     - not run
+     - 3.6%
+   * - ``g2``
+     - Vt by slack and repair margins
+     - +4.1 ps
+     - +2.7 ps
+     - -3.2 ps, TNS -11.7 ps, no overflow
+     - 19.9% before the global route repair
+
 Views
 -----
 

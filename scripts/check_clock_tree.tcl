@@ -70,6 +70,11 @@ proc ::set_max_transition {args} {
   uplevel 1 [list ::sta::set_max_transition {*}$args]
 }
 
+# The SDC picks its port budgets' reference registers on the parasitics
+# loaded when it is read, so a SPEF is read ahead of it as well as after.
+if {[info exists ::env(SPEF)] && $::env(SPEF) ne "" && [file readable $::env(SPEF)]} {
+  read_spef $::env(SPEF)
+}
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]

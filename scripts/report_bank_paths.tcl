@@ -13,6 +13,11 @@ set count [expr {[info exists ::env(COUNT)] ? $::env(COUNT) : 100}]
 read_db $::env(ODB)
 source [file join [file dirname [info script]] read_libs.tcl]
 read_corner_libs $corner
+# The SDC picks its port budgets' reference registers on the parasitics
+# loaded when it is read, so a SPEF is read ahead of it as well as after.
+if {[info exists ::env(SPEF)] && $::env(SPEF) ne "" && [file readable $::env(SPEF)]} {
+  read_spef $::env(SPEF)
+}
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]

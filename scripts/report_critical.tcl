@@ -140,6 +140,11 @@ foreach net [$block getNets] {
 if {[info exists ::env(CLOCK_TREE_BUILT)]} {
   set built $::env(CLOCK_TREE_BUILT)
 }
+# The SDC picks its port budgets' reference registers on the parasitics
+# loaded when it is read, so a SPEF is read ahead of it as well as after.
+if {[info exists ::env(SPEF)] && $::env(SPEF) ne "" && [file readable $::env(SPEF)]} {
+  read_spef $::env(SPEF)
+}
 set ::clock_tree_built $built
 read_sdc $::env(SDC)
 if {$built} {
