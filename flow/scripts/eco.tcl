@@ -13,6 +13,12 @@ set_global_routing_layer_adjustment M3-M7 0.25
 foreach corner {slow fast} {
   read_spef -corner $corner $build_dir/route/5_route.spef
 }
+
+# The SDC is read again on the extracted parasitics, so that its port
+# budgets count from the register that sign-off takes as the mean.
+read_sdc $::env(SDC_FILE)
+free_scan_enable
+set_propagated_clock [all_clocks]
 set reports $build_dir/eco/reports
 file mkdir $reports
 

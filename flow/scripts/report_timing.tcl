@@ -46,6 +46,10 @@ switch $stage {
   }
 }
 
+# the SDC again on the stage's parasitics, for the port budgets' reference
+read_sdc constraints/$mode.sdc
+set_propagated_clock [all_clocks]
+
 # worst and total negative slack of one corner, in ps
 proc corner_slack {corner side} {
   set worst ""
