@@ -102,6 +102,15 @@ Checks
        clock gate.
      - none; a report for the bank paths, whose figures are estimates
      - ``ODB``, ``SPEF``, ``SDC``, ``CORNER`` (FF), ``COUNT`` (100)
+   * - ``scripts/correlate_slack.py`` with ``scripts/correlate_slack.tcl``
+     - The flow's slack at sign-off's worst 20 setup endpoints at SS and worst
+       20 hold endpoints at FF in each mode, from the sign-off run's own
+       timing reports, timed again on the flow's SPEF one session a mode and
+       corner, with the difference and its mean and extremes as an RST table.
+       Fails when a report section, a slack item or an endpoint cannot be
+       found, or an endpoint has no check in the flow.
+     - none; a table for the run records and the repair margins
+     - ``--signoff``, ``--odb``, ``--spef``, ``--sdc MODE=FILE``, ``--out``
 
    * - ``scripts/base_digest.tcl``
      - A digest (SHA-256) of the base layers of a database: every instance,
@@ -179,11 +188,25 @@ database holds a built tree (nets named ``clknet_*``), and ideal before it.
 Liberty views are those of the platform for each Vt flavour that the database
 uses, and the banks' typical view at every corner.
 
-In shift, ``scan_en`` holds SE of every scan flop at 1, so the D inputs of the
-lane registers have no check in that mode, and the broadcast group is printed
-as ``unchecked``. OpenSTA also passes no clock edge through a clock gate whose
-test enable is held at 1, so in shift the gated registers have no arrival and
-are left out of insertion and skew. Slew is computed there all the same.
+With ``scan_en`` held at 1, as in shift, the platform's clock gates pass only
+the falling edge in OpenSTA. One of their CLK to GCLK arcs is conditioned on
+``ENA + !ENA * SE``, which then reads as a constant 1, and OpenSTA turns off the
+unconditioned arc beside it. ``report_critical.tcl`` therefore reads, in shift,
+run-time copies of the SEQ Liberty files with that one condition removed in
+each clock gate, as sign-off does, made in a temporary folder and deleted after
+the run. It counts each group's endpoints again with ``scan_en`` at 0 and fails
+when shift times fewer, or a group has no timed endpoint. On release 1.2.1's
+layout the broadcast group is then timed at all 136 endpoints in shift (setup
++4.520 ns at SS, hold +0.058 ns at FF). ``check_clock_tree.tcl`` reads the
+platform's files, so in shift the gated registers have no arrival there and are
+left out of insertion and skew. Slew is computed there all the same.
+
+The timing checks read the SPEF before the SDC as well as after it. The SDC
+picks the reference register of the port budgets (``at_mean_arrival``) on the
+parasitics loaded when it is read, and with the SPEF read after it alone the
+inputs' hold read 8.2 ps low at FF in release 1.2.1, which was the 5.9 ps that
+``report_bank_paths.tcl`` gave against sign-off's 9.8 ps
+(``scripts/correlate_slack.py``).
 
 The scan simulation uses Yosys models written from the TT Liberty files. Clock
 gates get a latch model, fill, decap and tap cells an empty module, and the
@@ -202,7 +225,7 @@ sign-off workload run. The second stops when fewer than 95% of the register
 clock pins, or any clock gate, find an activity in that file, which happens
 once synthesis renames registers after an RTL change.
 
-Four of the checks were seen to fail on a bad input when they changed:
+These checks were seen to fail on a bad input when they changed:
 ``report_critical.tcl`` on a copy of the constraints without
 ``set_timing_derate`` (exit 1, "the SDC sets no timing derate"),
 ``scan_chains.tcl`` on a placed database whose bank gate had SE moved to
@@ -210,7 +233,11 @@ Four of the checks were seen to fail on a bad input when they changed:
 ``check_floorplan.tcl`` on the same kind of database (exit 1,
 "bank_gate_test_enable: 3 bank gates with SE tied low for 4 banks"), and
 ``report_bank_paths.tcl`` on the layout of release 1.0, whose banks have no
-clock gate (exit 1, "0 bank gates found for 4 banks").
+clock gate (exit 1, "0 bank gates found for 4 banks"). In shift, ``report_critical.tcl`` with the platform's own Liberty files
+(``LIB_FILES``) timed 0 of the 136 broadcast endpoints and failed ("0 endpoints
+timed in mode shift, fewer than the 136 timed with scan_en at 0"), and
+``correlate_slack.py`` failed on a sign-off report with its slack items removed
+("has no setup or hold items in its slack check").
 
 The checks that read the spares were seen to fail on the first databases
 built with spares and on six databases that ``scripts/spare_faults.tcl``

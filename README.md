@@ -183,35 +183,36 @@ Verilog, KLayout, Python 3 and patch.
 
 ## Use
 
-    make check        # the test command that CI runs
-    make place        # synthesis, floorplan, pins, banks, power grid, scan, placement
-    make final views  # clock tree, routing, ECO, fill and GDS, hand-off views
-    make base         # release 1.2 rebuilt from its commit, held to its base-layer digest
-    make metal_eco    # release 1.2.1's change on the spares of that base
-    make signoff      # base, metal-only change and its views, signoff run whole, own checks
+    make check           # the test command that CI runs
+    make place           # the grade: synthesis, floorplan, pins, banks, power grid, scan, placement
+    make final views     # the grade: clock tree, routing, ECO, fill and GDS, hand-off views
+    make base            # release 1.2 rebuilt from its commit, held to its base-layer digest
+    make signoff         # the grade: base, layout and views, signoff run whole, own checks
+    make release_1_2_1   # release 1.2.1's change and views, by the make of its own commit
+    make signoff_1_2_1   # release 1.2.1 signed off again at this commit, with its own checks
 
 `make check` runs the design, bench, coverage and mutants checks of
-`signoff` on release 1.2.1's function, the unit benches and the four-state
-simulation on the base's RTL and on release 1.2.1's, the flow through
+`signoff` on the grade's configuration (`signoff/mmse_slot_1g2.toml`), the
+unit benches and the four-state simulation, the grade's flow through
 placement, `signoff run --early` on the placed database, and the floorplan,
-clock gating and Vt checks (21 minutes on commit e218160). `make place` and
-`make final` build the base's own flow from this checkout into
-`build/mmse_slot`, as CI does. `make signoff NUM_CORES=12` builds release
-1.2.1: `make base` took 112 minutes in `build/mmse_slot_1_2` (68 in detailed
-route), the change 17 minutes at three threads in `build/mmse_slot_eco`, and
-the sign-off run and own checks about 45 more. The base's build needs up
-to 28 GB, the change about 12 GB.
-
-    make eco_src      # release 1.2.1's sources: eco/idle.patch on a copy of rtl/ and tb/
-    make eco_synth    # that copy synthesized as the base was, for sign-off's equiv
-    make eco_views    # hand-off views of release 1.2.1 in build/mmse_slot_eco/final/views
+clock gating and Vt checks. `make place` and `make final` build the grade
+from this checkout into `build/mmse_slot`. `make base` builds release 1.2
+from its commit 4c3fb00 in `build/mmse_slot_1_2` (112 minutes at 12
+threads, up to 28 GB), which is the start of the grade's drop-in proof and
+the base of release 1.2.1. `make release_1_2_1` unpacks release 1.2.1's
+commit ec9e3c2 in `build/mmse_slot_1_2_1/src` and runs its own make there on
+that base: eco/idle.patch on a copy of its rtl/ and tb/ (those of 1.2), the
+metal-only change in `build/mmse_slot_eco` (15 minutes at three threads) and
+its views. `make signoff_1_2_1` then runs `signoff/mmse_slot.toml` at this
+commit, with release 1.2.1's constraints kept in eco/constraints, and the
+own checks of its commit.
 
 A release is two sign-off runs on one build, since a run that writes the
 record cannot also apply the release bars:
 
     make signoff NUM_CORES=12 SIGNOFF_FLAGS=--record
     git commit runs/signoff.csv
-    signoff run signoff/mmse_slot.toml --release
+    signoff run signoff/mmse_slot_1g2.toml --release
 
 ## Layout of the repository
 
@@ -222,9 +223,9 @@ record cannot also apply the release bars:
 | tb/ | top-level testbench, four-state and scan benches, unit benches |
 | model/ | bit-exact reference model and the vector generator |
 | tests/cases/ | vectors written by the model |
-| constraints/ | SDC by mode |
+| constraints/ | SDC by mode, for the grade at 833 ps |
 | flow/ | synthesis settings and the OpenROAD stages |
-| eco/ | release 1.2.1's change: the patch on rtl/ and tb/, and the netlist change for the spares |
+| eco/ | release 1.2.1's change (the patch on 1.2's rtl/ and tb/, the netlist change for the spares) and its constraints at 909 ps |
 | scripts/ | unit benches and the project's own checks |
 | signoff/ | sign-off configuration, locked limits and open items |
 | runs/ | run table and run records |
