@@ -33,7 +33,7 @@ cts: $(CTS)/4_cts.odb $(foreach m,$(MODES),$(CTS)/reports/cts_timing_$(m).txt)
 route: $(ROUTE)/5_route.odb $(foreach s,global_route detail_route,$(foreach m,$(MODES),$(ROUTE)/reports/$(s)_timing_$(m).txt))
 eco: $(ECO)/5_eco.odb $(foreach m,$(MODES),$(ECO)/reports/eco_timing_$(m).txt)
 final: $(FINAL)/6_final.gds $(foreach m,$(MODES),$(FINAL)/reports/final_timing_$(m).txt) $(FINAL)/routed.png
-views: $(VIEWS)/mmse_slot_SS.lib $(VIEWS)/mmse_slot_FF.lib $(foreach m,$(MODES),$(VIEWS)/mmse_slot_$(m).sdc)
+views: $(VIEWS)/mmse_slot_SS.lib $(VIEWS)/mmse_slot_TT.lib $(VIEWS)/mmse_slot_FF.lib $(foreach m,$(MODES),$(VIEWS)/mmse_slot_$(m).sdc)
 
 # A stage reruns when the content of its inputs changes, not their dates.
 # Each stage keeps a list of its inputs' hashes, rewritten only when one of
@@ -169,7 +169,7 @@ $(foreach m,$(MODES),$(eval $(call timing_rule,detail_route,$(ROUTE)/5_route.odb
 $(foreach m,$(MODES),$(eval $(call timing_rule,eco,$(ECO)/5_eco.odb,$(m))))
 $(foreach m,$(MODES),$(eval $(call timing_rule,final,$(FINAL)/6_final.odb,$(m))))
 
-# hand-off views, one session each: SS and FF Liberty, the SDC of each mode
+# hand-off views, one session each: SS, TT and FF Liberty, the SDC of each mode
 define view_rule
 $(VIEWS)/$(1).sha256: $(FINAL)/6_final.gds $(CONSTRAINTS) $(SCRIPTS)/views.tcl scripts/read_libs.tcl FORCE
 	$$(stamp)
@@ -179,6 +179,7 @@ $(VIEWS)/$(2): $(VIEWS)/$(1).sha256
 	@test -s $$@ && echo "views: $(2)"
 endef
 $(eval $(call view_rule,SS,mmse_slot_SS.lib))
+$(eval $(call view_rule,TT,mmse_slot_TT.lib))
 $(eval $(call view_rule,FF,mmse_slot_FF.lib))
 $(foreach m,$(MODES),$(eval $(call view_rule,$(m),mmse_slot_$(m).sdc)))
 

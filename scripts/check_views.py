@@ -450,7 +450,7 @@ def main():
 
     files = {kind: os.path.join(views, name) for kind, name in
              (("lef", "mmse_slot.lef"), ("order", "mmse_slot_pins.txt"), ("gds", "mmse_slot.gds"),
-              ("SS", "mmse_slot_SS.lib"), ("FF", "mmse_slot_FF.lib"), ("netlist", "mmse_slot.v"),
+              ("SS", "mmse_slot_SS.lib"), ("TT", "mmse_slot_TT.lib"), ("FF", "mmse_slot_FF.lib"), ("netlist", "mmse_slot.v"),
               ("spef", "mmse_slot.spef"), ("func", "mmse_slot_func.sdc"), ("shift", "mmse_slot_shift.sdc"))}
     absent = [path for path in files.values() if not os.path.isfile(path) or os.path.getsize(path) == 0]
     if absent:
@@ -463,12 +463,13 @@ def main():
 
     load = output_load()
     models = {}
-    for corner in ("SS", "FF"):
+    for corner in ("SS", "TT", "FF"):
         models[corner] = read_liberty(files[corner])
         measured = read_measured(measure(corner, build_dir, measured_dir, arguments.reuse))
         check_liberty(corner, models[corner], measured, lef, load)
-    if models["SS"]["voltage"] == models["FF"]["voltage"]:
-        fail(f"the SS and FF Liberty views have the same voltage, {models['SS']['voltage']} V")
+    if not models["SS"]["voltage"] < models["TT"]["voltage"] < models["FF"]["voltage"]:
+        fail(f"the Liberty views' voltages are not in order: SS {models['SS']['voltage']} V, "
+             f"TT {models['TT']['voltage']} V, FF {models['FF']['voltage']} V")
     width, height = lef["size"]
     print(f"check_views: the Liberty area is {models['SS']['area']:.1f} um2 of cells, "
           f"the LEF outline {width * height:.1f} um2")
@@ -476,7 +477,7 @@ def main():
     if failures:
         print(f"check_views: FAIL, {len(failures)} mismatches")
         return 1
-    print("check_views: PASS, the LEF, pin order, GDS and both Liberty views agree with each other and with the block")
+    print("check_views: PASS, the LEF, pin order, GDS and the three Liberty views agree with each other and with the block")
     return 0
 
 

@@ -7,7 +7,7 @@ file mkdir $views
 
 # One corner a session, because with several loaded a Liberty view takes
 # the slow corner's clock to output at the fast one too.
-set corner [expr {$view in {SS FF} ? $view : "SS"}]
+set corner [expr {$view in {SS TT FF} ? $view : "SS"}]
 read_db $final/6_final.odb
 source scripts/read_libs.tcl
 read_corner_libs $corner
@@ -15,8 +15,8 @@ read_corner_libs $corner
 # constraints
 # Liberty views are written without the port drivers, which the timing
 # model would otherwise count into every arc. The SDC views keep them.
-set mode [expr {$view in {SS FF} ? "func" : $view}]
-if {$view in {SS FF}} {
+set mode [expr {$view in {SS TT FF} ? "func" : $view}]
+if {$view in {SS TT FF}} {
   rename ::set_driving_cell ""
   proc ::set_driving_cell {args} {}
 }
@@ -25,7 +25,7 @@ read_sdc constraints/$mode.sdc
 set_propagated_clock [all_clocks]
 read_spef $final/6_final.spef
 
-if {$view ni {SS FF}} {
+if {$view ni {SS TT FF}} {
   write_sdc -no_timestamp $views/mmse_slot_$mode.sdc
   exit
 }
