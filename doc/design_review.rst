@@ -202,9 +202,10 @@ the grade is marked open.
      - Fixed in release 1.3. The register and its synchronizer are RTL flops, swapped for scan flops and
        stitched by location with the others, so ``scan_shift.sh`` counts them in the chains
        (specification, Idle status).
-     - Open (not run yet). ``scan_shift.sh`` through every chain of the grade's final netlist, and the
-       floorplan check's chain count, which must find ``core_idle`` and both synchronizer stages on a
-       chain and no flop of a metal-only change left out.
+     - The floorplan check on the grade's placement (``make check`` at commit 8bed543): 8 of 8
+       chains whole with 8,957 scan registers, 0 in no chain and 0 flops of a metal-only change
+       left out (release 1.2.1: 8,954 and 3). ``scan_shift.sh`` through every chain of the grade's
+       final netlist is run at its sign-off.
    * - 21
      - Release 1.2.1 keeps the core_clk port registers within 43.0 ps at SS against a limit of 45.5 ps
        (5% of 909 ps), a margin of 2.5 ps. The grade's limit is 41.6 ps (5% of 833 ps), so the same
@@ -231,8 +232,9 @@ the grade is marked open.
      - high
      - Timing is taken from Vt first, since an SLVT cell has the footprint of its LVT twin, and the
        scan-swapped netlist must start at 57.5% or less.
-     - Open (not run yet). The floorplan check's starting utilization (56% +/- 1.5) on every trial of
-       the grade.
+     - The floorplan check's starting utilization on the grade's netlist, which synthesis at
+       833 ps leaves as it was: 55.6% at the floorplan and 56.1% with the spares (run ``g1`` and
+       ``make check`` at commit 8bed543), and 59.9% placed with the spares.
    * - 24
      - The drop-in proof compared the pins with release 1.2's pin stage, which has no VDD or VSS pins,
        because the M9 straps that the chip connects to are made at the power grid stage. The frozen
