@@ -120,6 +120,23 @@ drives every input, the clock pins included, with BUFx2_ASAP7_75t_L, which puts
 the mean core_clk insertion at 303.6 ps at SS. That is the figure from which
 its port budgets count.
 
+Sign-off holds every register on a port path within 5% of the period of the
+mean arrival of all core_clk registers at each corner (45.5 ps in release
+1.2.1, 41.6 ps in the grade). In release 1.2.1 one register set the 43.0 ps at
+SS, the tail of scan chain 3 (``u_vrf.slice_block[0].entry_block[2].x_register[6]``,
++43.0 ps), and the tails of chains 1, 4, 5 and 6 came next (+17.0 to +25.4 ps).
+A register that drives ``scan_out`` is a port register. Two causes add up. The
+tree builder balances the shallow branches of three VRF slice-0 clock gates
+with a ladder of six delay buffers ahead of the gate, which overshoots by
+about 30 ps, and the scan reorder walks each chain towards later leaves, so a
+chain ends on about the latest leaf of its region. From release 1.3 the tree
+stage moves every port register more than 15 ps from the mean at SS or FF to
+an upper net of its own branch within 30 um, below its own clock gate, after
+the reorder has fixed the chain ends. On release 1.2's placement this took the
+port skew from 42.6 to 21.1 ps at SS (placement estimate), for 1.3 ps more
+global skew. A moved register loses as much setup on its own inputs, which the
+repair after the tree takes up.
+
 These are nominal delays. The Liberty views carry no on-chip variation, so
 the top applies its own 5% derate to the slot's arcs, as the slot's sign-off
 does inside. With that derate the latest core_clk register moves from 312.5 to
