@@ -78,3 +78,5 @@ g2_place,82b96a9,place,4.1,0.0,-13.7,,,11360.2,88434,g1 placement with Vt by sla
 g2_cts,82b96a9,cts,2.7,0.0,12.2,,,,,port registers to the mean (11 moved); Vt by slack under 20 ps (4357 more cells) and 15 ps setup margin; -69.7 ps before repair; SLVT 14.3%
 signoff_1_2_1_head,9a1c113,signoff,8.5,,9.8,0,0,11361.7,85811,release 1.2.1 built by the make of ec9e3c2 from the head (make signoff_1_2_1): ECO DEF equal to the signed-off one (869 s); signoff run signoff/mmse_slot.toml at the head SIGNOFF PASS 30 checks
 g2_global,82b96a9,global_route,-3.2,-11.7,15.0,0,,,,g2 at global route after repair (-26.9 before); no overflow; SLVT 19.9% before the repair's own 713 Vt swaps; a Vt pass by script ahead of this repair stopped with EST-0104 and was taken out
+release_1_3_cts,3d48170,cts,2.4,0.0,10.5,,,,,release 1.3 build in a clean clone at 12 threads: placement +10.0 before legalisation (7845 cells to SLVT); tree -61.2 before repair; 5 port registers moved; 4985 more cells to SLVT (14.9%)
+release_1_3_global,3d48170,global_route,-9.4,-43.0,14.6,0,,,,-40.9 before repair; no overflow
