@@ -78,7 +78,7 @@ north from west to east.
 Clocks
 ------
 
-``core_clk`` runs at 909 ps and ``apb_clk`` at 10 ns, asynchronous to each
+``core_clk`` runs at 909 ps (833 ps in the 1.2 GHz grade) and ``apb_clk`` at 10 ns, asynchronous to each
 other. In scan shift both run at 5 ns. Every port is registered inside the
 block, and its budget is counted from the mean arrival of its clock at the
 slot's registers. The top therefore balances its clock tree so that the clock
@@ -200,7 +200,7 @@ second rising edge of its clock after a pin falls, ``gram_tready``,
 ``sol_tvalid``, ``apb_pready`` and ``apb_irq`` of that domain are low, and the
 first transfer can be taken in the cycle after the second rising edge after the
 pin rises. The Liberty views give each reset pin a setup arc to its clock, taken
-from the 909 ps bound on its path to the reset synchronizer. The pins are
+from the one-period bound on its path to the reset synchronizer (909 ps, 833 ps in the grade). The pins are
 asynchronous all the same, and the top needs no timing on them beyond its own
 reset tree.
 

@@ -24,7 +24,7 @@ names, and no input reaches an output through logic alone.
      - 1
      -
      - north
-     - solver clock, 1.1 GHz
+     - solver clock, 1.1 GHz (1.2 GHz in the 1.2 GHz grade)
    * - apb_clk
      - in
      - 1
