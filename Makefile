@@ -191,10 +191,11 @@ $(FINAL)/routed.png: $(FINAL)/picture.sha256
 	  > $(FINAL)/picture.log 2>&1 || { tail -n 30 $(FINAL)/picture.log; exit 1; }
 	@test -s $@
 
-# doc/images/routed.png is the routed picture in sixteen colours, committed
+# doc/images/routed_1g2.png is the grade's routed picture in sixteen colours,
+# committed beside release 1.2's doc/images/routed.png
 route_picture: $(FINAL)/routed.png
 	@mkdir -p doc/images
-	pngquant --force --output doc/images/routed.png 16 $<
+	pngquant --force --output doc/images/routed_1g2.png 16 $<
 
 # placement reports and picture
 $(PLACE)/report_place.sha256: $(PLACE)/3_place.odb $(SDC_FILE) $(wildcard constraints/*.sdc) \
