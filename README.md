@@ -80,13 +80,18 @@ enable is tied low by design, for loose SE pins. The check was corrected
 `scan_shift` passed. `signoff/pending` is empty. Every figure below for 1.1
 comes from that build and those runs (runs/release_1_1.rst).
 
-Each release stays buildable from its own commit in an empty build folder.
-For 1.2.1, `git checkout ec9e3c2` and `make signoff NUM_CORES=12`, which
-rebuilds 1.2 on the way. For 1.2, 1.1 and 1.0, `git checkout 4c3fb00`,
-`ff18b3e` or `a9dbd75`, then `make signoff NUM_CORES=12`. In each,
-`signoff run signoff/mmse_slot.toml --release` (with `-D base=...
--D eco=...` for 1.2.1, `-D build=...` for the others, where the build is
-not the clone's own) judges the build against that commit's record.
+Each release stays buildable from its own commit in an empty build folder,
+and its verdict stands in its run record. For 1.2.1, `git checkout ec9e3c2`
+and `make signoff NUM_CORES=12`, which rebuilds 1.2 on the way. For 1.2, 1.1
+and 1.0, `git checkout 4c3fb00`, `ff18b3e` or `a9dbd75`, then `make signoff
+NUM_CORES=12`. A sign-off run at one of those commits now finds a locked
+bench that has grown since (the ID value 0x4D4D5302 and the IDLE tests) and
+the grade's locked limits, so its `lock` check fails there. Release 1.2.1 is
+signed off again at this commit instead: `make signoff_1_2_1` builds it by the
+make of ec9e3c2 and runs `signoff/mmse_slot.toml` here. At commit 9a1c113
+(run `signoff_1_2_1_head`) the change came out equal byte for byte to the
+signed-off one, sign-off gave SIGNOFF PASS with 30 checks, the lock and the
+record among them, and the ten own checks of 1.2.1 passed.
 
 **Release 1.0 is commit a9dbd75** (run `release`, runs/release_1_0.rst). It
 stays buildable: `git checkout a9dbd75; make signoff NUM_CORES=12` rebuilds it
