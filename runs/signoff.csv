@@ -13,3 +13,18 @@ mmse_slot,setup_slack_ns,0.008498
 mmse_slot,synth_cells,78932
 mmse_slot,timed_endpoints,36932
 mmse_slot,wire_length_um,381932
+mmse_slot_1g2,bench_cycles_per_problem,454
+mmse_slot_1g2,cell_area_um2,12010.6
+mmse_slot_1g2,core_area_um2,21305.9
+mmse_slot_1g2,die_area_um2,22597.4
+mmse_slot_1g2,excepted_endpoints,120
+mmse_slot_1g2,exceptions,8
+mmse_slot_1g2,hold_slack_ns,0.010243
+mmse_slot_1g2,max_delays_ns,0.833
+mmse_slot_1g2,ns_per_problem,378.182
+mmse_slot_1g2,period_ns,0.833
+mmse_slot_1g2,power_mw,59.9601
+mmse_slot_1g2,setup_slack_ns,0.010568
+mmse_slot_1g2,synth_cells,78932
+mmse_slot_1g2,timed_endpoints,36938
+mmse_slot_1g2,wire_length_um,385447
