@@ -11,8 +11,8 @@ the hand-off of release 1.0.
 Cases 20 to 22 came from the review of release 1.2.1 and are acted on in the
 1.2 GHz grade. Cases 23 to 27 came from the review of the grade's plan and
 limits, by a reviewer who had the requirements, the plan and the measured
-figures of release 1.2.1. A row whose covering run has not yet been made on
-the grade is marked open.
+figures of release 1.2.1. Each is covered by the grade's trials or by its
+release build (run ``release_1_3``).
 
 .. list-table::
    :header-rows: 1
@@ -204,8 +204,8 @@ the grade is marked open.
        (specification, Idle status).
      - The floorplan check on the grade's placement (``make check`` at commit 8bed543): 8 of 8
        chains whole with 8,957 scan registers, 0 in no chain and 0 flops of a metal-only change
-       left out (release 1.2.1: 8,954 and 3). ``scan_shift.sh`` through every chain of the grade's
-       final netlist is run at its sign-off.
+       left out (release 1.2.1: 8,954 and 3). ``scan_shift.sh`` shifted every chain of the final
+       netlist of run ``release_1_3``, and the final floorplan check found the same 8,957.
    * - 21
      - Release 1.2.1 keeps the core_clk port registers within 43.0 ps at SS against a limit of 45.5 ps
        (5% of 909 ps), a margin of 2.5 ps. The grade's limit is 41.6 ps (5% of 833 ps), so the same
@@ -213,8 +213,9 @@ the grade is marked open.
      - high
      - To be fixed in the grade's clock tree, which must bring the port registers within 41.6 ps at
        every corner. The limit is not relaxed (specification, Floorplan and sizes).
-     - Open (not run yet). Sign-off's ``clocks`` check on the grade's layout, with its port register
-       skew, and ``check_clock_tree.tcl`` at SS and FF.
+     - Sign-off's ``clocks`` check on the grade's release build (run ``release_1_3``): 21.0 ps at SS,
+       17.1 ps at TT and 16.3 ps at FF, 0 of 445 port registers over 41.6 ps. The tree step moved 5
+       port registers. ``check_clock_tree.tcl`` passed at SS and FF in both modes.
    * - 22
      - On release 1.2.1, ``report_bank_paths.tcl`` reads the worst hold on the flow's SPEF as +5.9 ps
        at a scan input, while sign-off, which extracts the parasitics afresh, reads +9.8 ps at a lane
@@ -223,8 +224,10 @@ the grade is marked open.
      - medium
      - The flow's slack is correlated with sign-off's at the worst 20 setup and the worst 20 hold
        endpoints by ``scripts/correlate_slack.py``.
-     - Open (not run yet). ``correlate_slack.py`` on the grade's final database against the grade's
-       sign-off run.
+     - ``correlate_slack.py`` on release 1.2.1 (runs/slack_correlation_1_2_1.rst) found the cause, the
+       port budgets' reference register chosen before the SPEF was read, and on the grade's release
+       build (runs/slack_correlation_1_3.rst) the flow's slack equals sign-off's at all 80 endpoints.
+       ``report_bank_paths.tcl`` now reads sign-off's worst hold (+9.8 ps on 1.2.1, +10.2 ps on 1.3).
    * - 23
      - The outline is fixed, and release 1.2 starts at 55.5% at the floorplan. A netlist only 4% larger
        from the synthesis at 833 ps starts above the floorplan check's 57.5% and misses the starting
@@ -242,8 +245,9 @@ the grade is marked open.
      - high
      - The frozen start is release 1.2's database at or after its power grid stage, namely the final
        database that ``make base`` builds.
-     - Open (not run yet). Sign-off's ``frozen`` check on the grade, keeping ports, pins, pin order
-       and outline.
+     - Sign-off's ``frozen`` check on the grade's release build against release 1.2's final database
+       rebuilt from 4c3fb00 by ``make base``: 0 changes to ports, pins (the M9 supply straps
+       included), pin order and outline.
    * - 25
      - The goal of 392 ns at 833 ps leaves 470 cycles, 16 above the 454 of release 1.2.1. One stage
        between the lanes' product registers and the VRF write costs about 11 cycles and a second about
@@ -253,8 +257,10 @@ the grade is marked open.
      - At most 470 cycles, with each stage costed from the schedule before it is added. The scalar
        unit, the broadcast and the stall close by Vt, sizing and placement only (specification, Time
        at each clock).
-     - Open (not run yet). Sign-off's ``ns_per_problem`` goal on the grade, the ``alpha_budget``
-       assertion of ``core_tb``, and ``FIGURE cycles_per_problem`` from ``test=workload``.
+     - No stage was added, since every group of paths was within 12 ps at the first placement (run
+       ``g1``). Sign-off's goals on the release build: 454 cycles a problem and ``ns_per_problem``
+       378.2 ns (at most 392). The unit benches, ``core_tb`` with its α budget assertion among them,
+       passed in ``make check``.
    * - 26
      - With the bench locked at release 1.2.1's, a sign-off run at the commit of release 1.0, 1.1, 1.2
        or 1.2.1 finds another bench and no limits of the grade, so its lock check fails, while the
@@ -273,4 +279,5 @@ the grade is marked open.
      - medium
      - The slot keeps the requirements' limit of 3%, and the integration notes give the grade's drop
        beside release 1.2.1's as a change that the chip sees (Integration notes, Power).
-     - Open (not run yet). Sign-off's ``ir`` check on the grade, with each bank counted at 4.4 mW.
+     - Sign-off's ``ir`` check on the grade's release build with each bank at 4.4 mW: VDD 1.12% and
+       VSS 1.09% (release 1.2.1 1.02% and 1.00%), given in the integration notes (The 1.2 GHz grade).

@@ -519,9 +519,21 @@ those of release 1.2 rebuilt from its commit, whose pins release 1.2.1 kept.
    * - Port register skew
      - 45.5 ps allowed
      - 41.6 ps allowed
-   * - Timing views, power, IR drop, clock latency at the pins
-     - as in Views and Power
-     - new figures, given with the grade's sign-off run
+   * - Timing views
+     - Liberty at SS and FF for 909 ps
+     - Liberty at SS, TT and FF for 833 ps, with the SDC of each mode
+   * - core_clk insertion at the registers, SS (Liberty ``min_clock_tree_path``, ``max_clock_tree_path``, mean)
+     - 226.1, 312.5 and 266.4 ps (release 1.1)
+     - 230.0, 324.3 and 274.2 ps
+   * - core_clk insertion at the registers, FF
+     - 142.3, 197.2 and 166.0 ps (release 1.1)
+     - 143.9, 203.7 and 172.5 ps
+   * - Workload power at TT
+     - 53.38 mW
+     - 59.96 mW (banks 26.66 mW with 4.4 mW each, clock 6.71 mW, leakage 0.76 mW)
+   * - The slot's own static IR drop
+     - VDD 1.02%, VSS 1.00%
+     - VDD 1.12%, VSS 1.09%, so the top keeps 1.88% and 1.91% of the 3%
    * - LEF, outline, pins, pin order, supply straps, function, registers
      - as above
      - unchanged
@@ -615,6 +627,24 @@ path keeps its 14 cycles. The closure takes, in this order:
      - +2.7 ps
      - -3.2 ps, TNS -11.7 ps, no overflow
      - 19.9% before the global route repair
+   * - ``release_1_3``
+     - the release build, as ``g2`` with the spare mix of the grade
+     - +10.0 ps before legalisation
+     - +2.4 ps (-61.2 ps before repair)
+     - -9.4 ps, TNS -43.0 ps, no overflow
+     - 17.86% at the end
+
+The release build's detailed route took setup from -9.4 ps to -0.3 ps at SS,
+and the ECO stage swapped one cell to SLVT for +10.6 ps. Sign-off read the
+same: +10.6 ps of setup at SS and +10.2 ps of hold at FF, the port registers
+within 21.0 ps of the mean, and the flow's slack equal to sign-off's at its
+worst 20 setup and 20 hold endpoints of each mode (runs/slack_correlation_1_3.rst).
+The tree still costs about 60 ps of setup before repair, through the skew
+between clock gate branches (77.3 ps over the core_clk registers at SS), and
+the repair buffering that the setup margins call for takes the cell area to
+12,010.6 um², 0.7% over the 11,930 um² aimed at. Vt in place of that
+buffering, up to the 28% allowed, and a better balance of the lanes' clock
+gate branches are the next steps to take the area and the margin back.
 
 Views
 -----

@@ -80,3 +80,6 @@ signoff_1_2_1_head,9a1c113,signoff,8.5,,9.8,0,0,11361.7,85811,release 1.2.1 buil
 g2_global,82b96a9,global_route,-3.2,-11.7,15.0,0,,,,g2 at global route after repair (-26.9 before); no overflow; SLVT 19.9% before the repair's own 713 Vt swaps; a Vt pass by script ahead of this repair stopped with EST-0104 and was taken out
 release_1_3_cts,3d48170,cts,2.4,0.0,10.5,,,,,release 1.3 build in a clean clone at 12 threads: placement +10.0 before legalisation (7845 cells to SLVT); tree -61.2 before repair; 5 port registers moved; 4985 more cells to SLVT (14.9%)
 release_1_3_global,3d48170,global_route,-9.4,-43.0,14.6,0,,,,-40.9 before repair; no overflow
+release_1_3_detail,3d48170,detail_route,10.6,0.0,10.2,0,0,12010.6,93994,50 min detailed route; -0.3 ps before the ECO stage; one cell to SLVT; 3430 hold buffers; shift setup +619.6 hold +15.9 (flow's final report)
+release_1_3,8bd88f2,signoff,10.6,,10.2,0,0,12010.6,93994,make signoff on the release build: 46.4 min; signoff run --record SIGNOFF PASS 29 checks; frozen 0 changes against the rebuilt 1.2; power 59.96 mW; port skew 21.0 ps; clock slew 44.4 ps; IR 1.12%; SLVT 17.86%; own checks 9 of 9
+signoff_release_1_3_release,f648889,signoff,10.6,,10.2,0,0,12010.6,93994,signoff run --release on the release_1_3 build from a clean clone: SIGNOFF PASS 30 checks; 19 min
