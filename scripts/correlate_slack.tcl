@@ -99,6 +99,11 @@ if {[info exists ::env(SDC_OUT)] && $::env(SDC_OUT) ne ""} {
 # is matched as it stands.
 proc endpoint_object {name} {
   set found [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  if {[llength $found] == 0 && [set slash [string last / $name]] > 0} {
+    # a macro's bus pin keeps its index unescaped
+    set instance [string range $name 0 [expr {$slash - 1}]]
+    set found [get_pins -quiet "[string map {[ \\[ ] \\]} $instance]/[string range $name [expr {$slash + 1}] end]"]
+  }
   if {[llength $found] == 0} {
     set found [get_ports -quiet $name]
   }
