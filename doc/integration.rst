@@ -640,11 +640,13 @@ same: +10.6 ps of setup at SS and +10.2 ps of hold at FF, the port registers
 within 21.0 ps of the mean, and the flow's slack equal to sign-off's at its
 worst 20 setup and 20 hold endpoints of each mode (runs/slack_correlation_1_3.rst).
 The tree still costs about 60 ps of setup before repair, through the skew
-between clock gate branches (77.3 ps over the core_clk registers at SS), and
-the repair buffering that the setup margins call for takes the cell area to
-12,010.6 um², 0.7% over the 11,930 um² aimed at. Vt in place of that
-buffering, up to the 28% allowed, and a better balance of the lanes' clock
-gate branches are the next steps to take the area and the margin back.
+between clock gate branches (77.3 ps over the core_clk registers at SS). The
+cell area is 12,010.6 um², 0.7% over the 11,930 um² aimed at, for buffering
+that timing-driven global placement keeps: its second pass put back 11,995
+buffers at 833 ps against 4,227 at 909 ps (runs/release_1_3.rst, Cell area).
+Leaving that buffering to the repair after the Vt pass, and a better balance
+of the lanes' clock gate branches, are the next steps to take the area and
+the margin back.
 
 Views
 -----

@@ -127,16 +127,30 @@ Cell area
 
 Cell area is 12,010.6 um² against 11,361.7 um² in release 1.2.1, 0.7% over
 the 11,930 um² (1.2.1 plus 5%) that the grade aimed at. By the names that
-each stage gives its cells, nearly all of the 648.9 um² more is repair
-buffering on data paths (the ``place`` cells): 11,949 cells and 966.8 um²
-against 4,224 and 347.0 um² in 1.2.1, of which about 43 um² are the scan
-enable tree that 1.2.1 named ``fanout``. Hold buffers add 49.2 um² (3,430
-against 2,754), and the logic itself 30.0 um². The buffering is the price of
-the 10 ps and 15 ps of setup that placement and the tree repair keep in
-hand, which the placement estimate's optimism calls for: without them the
-first trial stood at -17.3 ps after the tree (run ``g1``). A larger SLVT
-share in place of buffers (17.9% now, 28% allowed) is the next step to take
-the area back.
+each stage gives its cells, nearly all of the 648.9 um² more is buffering on
+data paths named ``place``: 11,949 cells and 966.8 um² against 4,224 and
+347.0 um² in 1.2.1, of which about 43 um² are the scan enable tree that 1.2.1
+named ``fanout``. Hold buffers add 49.2 um² (3,430 against 2,754), and the
+logic itself 30.0 um².
+
+The ``place`` buffers are already all there after placement (11,955 in the
+placed database), and the placement repair adds few (94 buffers). They come
+from timing-driven global placement, which keeps its resizer's changes. Its
+second timing-driven pass took out every buffer of the first and put back
+4,227 at 909 ps (release 1.2's log, -4.1% of area in that pass) but 11,995 at
+833 ps (run ``g1``, -1.7%), against more failing paths:
+
+.. code-block:: none
+
+   release 1.2, 909 ps:   final |     -4.1% |   10881 |     4227 |         0
+   grade (g1), 833 ps:    final |     -1.7% |   14881 |    11995 |         0
+                                    Area      Removed    Inserted   Pins left
+
+The setup margins of the later repairs added little: placement repair with
+its Vt pass ended at 11,360.2 um² in run ``g2`` against 11,374.7 um² in run
+``g1`` without them. A placement that leaves the buffering to the repair
+after the Vt pass, or a larger SLVT share (17.9% now, 28% allowed), is the
+next step to take the area back.
 
 Slack correlation
 -----------------

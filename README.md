@@ -46,8 +46,9 @@ rebuilt 1.2, and the nine own checks passed. Its runs/signoff.csv is commit
 f648889, and `signoff run --release` on the same build from a clean clone
 of f648889 gave SIGNOFF PASS with 30 checks passed, the record among them. `signoff/pending` and `tb/pending` are
 empty. One aim was missed: the cell area is 12,010.6 um², 0.7% over the
-11,930 um² (1.2.1 plus 5%) aimed at, for the repair buffering that the
-setup margins called for (runs/release_1_3.rst, Cell area). The flow's slack
+11,930 um² (1.2.1 plus 5%) aimed at, for the buffering that timing-driven
+global placement keeps at 833 ps, 11,995 buffers against 4,227 at 909 ps
+(runs/release_1_3.rst, Cell area). The flow's slack
 equals sign-off's at sign-off's worst 20 setup and 20 hold endpoints of
 each mode (runs/slack_correlation_1_3.rst). Every figure below for 1.3
 comes from that build and those runs.
