@@ -189,10 +189,14 @@ release build (run ``release_1_3``).
        whose cell lies 25.0 um from the mean of its pins, beyond the plan's 20 um.
      - low
      - None in 1.2.1, since a metal-only change adds no cell; the new paths still meet setup and hold
-       with at least +13.5 ps. A later base should hold two NOR3 and two NAND3 in each cluster near
-       the APB block (Integration notes, Spare cells and Metal-only changes).
+       with at least +13.5 ps. From release 1.3 the three clusters within 20 um of the APB pins
+       (c2_r5, c3_r5, c4_r5) hold two NOR3 and two NAND3 (Integration notes, Spare cells and
+       Metal-only changes).
      - The ECO stage's list of used spares with each one's distance from its pins, and sign-off's
-       ``frozen`` and ``slack`` on the release 1.2.1 layout.
+       ``frozen`` and ``slack`` on the release 1.2.1 layout. For the grade, the spare choice of the
+       ECO stage run again on release 1.2's layout with the six added cells took every three-input
+       gate of the read path within 12.5 um, and the floorplan check found 1,062 spares, all
+       isolated, on the release 1.3 layout.
    * - 20
      - The three flops of the IDLE change (``core_idle`` and both stages of ``u_idle_sync``) were
        taken from spare flops in metal only and joined no scan chain, because a flop can join a chain
