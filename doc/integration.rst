@@ -644,9 +644,10 @@ between clock gate branches (77.3 ps over the core_clk registers at SS). The
 cell area is 12,010.6 um², 0.7% over the 11,930 um² aimed at, for buffering
 that timing-driven global placement keeps: its second pass put back 11,995
 buffers at 833 ps against 4,227 at 909 ps (runs/release_1_3.rst, Cell area).
-Leaving that buffering to the repair after the Vt pass, and a better balance
-of the lanes' clock gate branches, are the next steps to take the area and
-the margin back.
+Closure needs it: with global placement reverting those changes (run
+``g3``), the repair after the Vt pass left -41.0 ps of setup at placement. A
+larger SLVT share on the buffered placement, and a better balance of the
+lanes' clock gate branches, are the next steps to take area and margin back.
 
 Views
 -----

@@ -148,9 +148,14 @@ second timing-driven pass took out every buffer of the first and put back
 
 The setup margins of the later repairs added little: placement repair with
 its Vt pass ended at 11,360.2 um² in run ``g2`` against 11,374.7 um² in run
-``g1`` without them. A placement that leaves the buffering to the repair
-after the Vt pass, or a larger SLVT share (17.9% now, 28% allowed), is the
-next step to take the area back.
+``g1`` without them. Closure needs that buffering. Run ``g3`` placed the
+release floorplan with global placement reverting its resizer's changes
+(``-keep_resize_below_overflow 0``): the cell area at placement fell by 626
+um² (10,734.7 um²), but with 10,130 cells to SLVT and the repair after it,
+setup stood at -41.0 ps with a TNS of -30.3 ns, and the stall paths at
++28.1 ps, against +4.1 ps, 0 and +178 ps in run ``g2``. A larger SLVT share
+on the buffered placement (17.9% now, 28% allowed) is what is left to take
+area back.
 
 Slack correlation
 -----------------

@@ -83,3 +83,4 @@ release_1_3_global,3d48170,global_route,-9.4,-43.0,14.6,0,,,,-40.9 before repair
 release_1_3_detail,3d48170,detail_route,10.6,0.0,10.2,0,0,12010.6,93994,50 min detailed route; -0.3 ps before the ECO stage; one cell to SLVT; 3430 hold buffers; shift setup +619.6 hold +15.9 (flow's final report)
 release_1_3,8bd88f2,signoff,10.6,,10.2,0,0,12010.6,93994,make signoff on the release build: 46.4 min; signoff run --record SIGNOFF PASS 29 checks; frozen 0 changes against the rebuilt 1.2; power 59.96 mW; port skew 21.0 ps; clock slew 44.4 ps; IR 1.12%; SLVT 17.86%; own checks 9 of 9
 signoff_release_1_3_release,f648889,signoff,10.6,,10.2,0,0,12010.6,93994,signoff run --release on the release_1_3 build from a clean clone: SIGNOFF PASS 30 checks; 19 min
+g3_place,dd7ffd2,place,-41.0,-30297.0,-13.8,,,10734.7,79824,release 1.3 floorplan with global placement not keeping its resizer's buffering (-keep_resize_below_overflow 0): 10130 cells to SLVT under 25 ps and repair leave -36.5 ps before legalisation and -41.0 after; stall +28.1; 626 um2 less area; the buffering is needed for closure
