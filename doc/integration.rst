@@ -627,6 +627,12 @@ path keeps its 14 cycles. The closure takes, in this order:
      - +2.7 ps
      - -3.2 ps, TNS -11.7 ps, no overflow
      - 19.9% before the global route repair
+   * - ``g3``
+     - the release floorplan, global placement reverting its buffering
+     - -41.0 ps, TNS -30.3 ns, 626 um² less area
+     - not run
+     - not run
+     - 16.2%
    * - ``release_1_3``
      - the release build, as ``g2`` with the spare mix of the grade
      - +10.0 ps before legalisation
