@@ -114,7 +114,9 @@ enable is tied low by design, for loose SE pins. The check was corrected
 comes from that build and those runs (runs/release_1_1.rst).
 
 Each release stays buildable from its own commit in an empty build folder,
-and its verdict stands in its run record. For 1.2.1, `git checkout ec9e3c2`
+and its verdict stands in its run record. For 1.3, `git checkout f648889`
+and `make signoff NUM_CORES=12`, which rebuilds release 1.2 as the start of
+the drop-in proof (112 minutes) and then the grade (90 minutes). For 1.2.1, `git checkout ec9e3c2`
 and `make signoff NUM_CORES=12`, which rebuilds 1.2 on the way. For 1.2, 1.1
 and 1.0, `git checkout 4c3fb00`, `ff18b3e` or `a9dbd75`, then `make signoff
 NUM_CORES=12`. A sign-off run at one of those commits now finds a locked
