@@ -443,6 +443,8 @@ clusters, 20.9 um and 21.2 um apart.
 Running and proving the change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
+Release 1.2.1 is built by the make of its own commit ec9e3c2, which
+``make release_1_2_1`` unpacks in ``build/mmse_slot_1_2_1/src``. There
 ``make metal_eco`` first rebuilds the base from its commit in
 ``build/mmse_slot_1_2`` and compares the digest of its base layers (every
 instance with its master, place, orientation and status) with the one
@@ -454,7 +456,8 @@ special wiring. It writes ``6_final.odb``, ``.def``, ``.v``, ``.spef`` and
 ``.gds`` to ``build/mmse_slot_eco/final``, the chosen spares to
 ``spares_used.txt`` and the timing of the new paths at SS and FF to
 ``reports/``. ``make eco_views`` writes the hand-off views of the changed
-layout, and ``make signoff`` runs the whole sequence with sign-off.
+layout. At this commit ``make signoff_1_2_1`` runs that sequence and then
+sign-off with release 1.2.1's configuration.
 
 Sign-off's configuration holds a ``[frozen]`` table with the rebuilt base as
 its start, which keeps base layers, placement, ports, pins, pin order and

@@ -162,16 +162,19 @@ feeds it.
 Runs
 ----
 
-``make signoff`` runs them all on the final database of release 1.2.1,
-the metal-only change on the rebuilt release 1.2, after the signoff command
-itself: the floorplan, Vt and gating checks with the list of used spares,
+``make signoff`` runs them all on the final database of the 1.2 GHz grade
+after the signoff command itself: the floorplan, Vt and gating checks,
 ``report_critical.tcl`` and ``check_clock_tree.tcl`` in func and shift at SS
 and FF with the final SPEF, ``report_bank_paths.tcl`` in func at SS and FF, the
-views reading, the scan shift on the final netlist, the four-state
-simulation of the base RTL and of the patched RTL, and the base-layer
-comparison on a rebuilt base with one filler moved by one site
-(``scripts/move_one_filler.tcl``), which must fail. The rebuilt base itself
-must give the digest of release 1.2 before the change runs on it.
+views reading with the SS, TT and FF views, the scan shift on the final
+netlist and the four-state simulation of the RTL. ``make signoff_1_2_1`` runs
+release 1.2.1's own set, from the make of its commit ec9e3c2, on its final
+database, the metal-only change on the rebuilt release 1.2: the same checks
+with the list of used spares, the four-state simulation of the base RTL and of
+the patched RTL, and the base-layer comparison on a rebuilt base with one
+filler moved by one site (``scripts/move_one_filler.tcl``), which must fail.
+The rebuilt base itself must give the digest of release 1.2 before the change
+runs on it.
 Each is counted as passed or failed, and the target fails if any of them
 does. ``make check`` runs the floorplan, Vt and gating checks on the placed
 database.
