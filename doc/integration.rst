@@ -673,7 +673,7 @@ folder (``build/mmse_slot/final/views`` by default):
      - layout, with pin labels on datatype 2 and pin shapes on datatype 251 of each metal
    * - ``mmse_slot.lef``
      - abstract: outline, pins, M1 to M9 obstructions
-   * - ``mmse_slot_SS.lib``, ``mmse_slot_FF.lib``
+   * - ``mmse_slot_SS.lib``, ``mmse_slot_TT.lib`` (from release 1.3), ``mmse_slot_FF.lib``
      - timing models of mode func, each written with one corner loaded and without port drivers
    * - ``mmse_slot.v``, ``mmse_slot.spef``
      - final netlist and its parasitics
@@ -682,8 +682,10 @@ folder (``build/mmse_slot/final/views`` by default):
    * - ``mmse_slot_pins.txt``
      - pin order
 
-They are built, not committed. A clean ``make views`` of the release commit
-rebuilds the views of release 1.1.
+They are built, not committed. A clean ``make views`` of a release commit
+rebuilds the views of that release. On the release build of the grade (run
+``release_1_3``), ``check_views.py`` found the LEF, pin order, GDS and the
+SS, TT and FF views in agreement with each other and with the block.
 
 Views as read
 -------------
