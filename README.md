@@ -15,8 +15,8 @@ make up the slot. The chip places twelve of them.
 
 The picture is the routed layout of release 1.3, the 1.2 GHz grade (run
 `release_1_3`), with the banks in the four corners and the lanes between
-them. doc/images/routed.png is that of release 1.2 (run `release_1_2`). Release 1.2.1 has
-the same cells in the same places. Its change is shown in
+them. doc/images/routed.png is that of release 1.2 (run `release_1_2`).
+Release 1.2.1 has the same cells in the same places as 1.2. Its change is shown in
 doc/images/eco.png (run `release_1_2_1`): the 21 spares that it took, each
 marked with a cross, and the nets that it routed.
 
@@ -44,8 +44,8 @@ and documents only, `make signoff NUM_CORES=12 SIGNOFF_FLAGS=--record`.
 `frozen` found 0 changes to ports, pins, pin order and outline against the
 rebuilt 1.2, and the nine own checks passed. Its runs/signoff.csv is commit
 f648889, and `signoff run --release` on the same build from a clean clone
-of f648889 gave SIGNOFF PASS with 30 checks passed, the record among them. `signoff/pending` and `tb/pending` are
-empty. One aim was missed: the cell area is 12,010.6 um², 0.7% over the
+of f648889 gave SIGNOFF PASS with 30 checks passed, the record among
+them. `signoff/pending` and `tb/pending` are empty. One aim was missed: the cell area is 12,010.6 um², 0.7% over the
 11,930 um² (1.2.1 plus 5%) aimed at, for the buffering that timing-driven
 global placement keeps at 833 ps, 11,995 buffers against 4,227 at 909 ps
 (runs/release_1_3.rst, Cell area). The flow's slack
@@ -56,9 +56,9 @@ comes from that build and those runs.
 **Release 1.2.1 is commit ec9e3c2, and it is signed off.** It adds STATUS
 bit 1 (IDLE) and the ID version 0x02 (Specification, Idle status) to release
 1.2 in metal and vias only, on 21 of its spare cells (18 gates and 3 flops).
-The base layers are those of release 1.2: `make signoff` rebuilds 1.2 from
-its commit 4c3fb00 in a folder of its own (`make base`), holds the digest of
-its base layers (366,339 instances) to the one recorded at its release, and
+The base layers are those of release 1.2: at commit ec9e3c2, `make signoff`
+rebuilds 1.2 from its commit 4c3fb00 in a folder of its own (`make base`),
+holds the digest of its base layers (366,339 instances) to the one recorded at its release, and
 only then runs the change (`make metal_eco`). A clean clone of bf63c7a
 with an empty build folder and an empty HOME ran `make base NUM_CORES=12`;
 the clone was then moved to e218160, which changes no input of the base
@@ -76,9 +76,11 @@ Nine of the ten own checks of `make signoff` passed at e218160;
 base flow folder of the checkout, which a 1.2.1 build does not have. The
 target was corrected (commit f022953), and on the same build
 `final_floorplan` then passed. `signoff/pending` is empty. The RTL and
-bench change is eco/idle.patch, which `make eco_src` applies to a copy, so that rtl/ and tb/ stay those of
-the base (`git diff ff18b3e -- rtl tb` is empty). Every figure below for
-1.2.1 comes from that build and those runs (runs/release_1_2_1.rst).
+bench change is eco/idle.patch, which the make of ec9e3c2 applies to a copy
+of that commit's rtl/ and tb/, those of the base (`git diff ff18b3e ec9e3c2
+-- rtl tb` is empty). From release 1.3 the change is folded into rtl/ and
+tb/ here. Every figure below for 1.2.1 comes from that build and those runs
+(runs/release_1_2_1.rst).
 
 **Release 1.2 is commit 4c3fb00, and it is signed off.** It keeps the
 function, ports and outline of release 1.1 and every one of its targets, and
@@ -241,7 +243,7 @@ Verilog, KLayout, Python 3 and patch.
 `signoff` on the grade's configuration (`signoff/mmse_slot_1g2.toml`), the
 unit benches and the four-state simulation, the grade's flow through
 placement, `signoff run --early` on the placed database, and the floorplan,
-clock gating and Vt checks. `make place` and `make final` build the grade
+clock gating and Vt checks (17 minutes on commit 82b36f5). `make place` and `make final` build the grade
 from this checkout into `build/mmse_slot`. `make base` builds release 1.2
 from its commit 4c3fb00 in `build/mmse_slot_1_2` (112 minutes at 12
 threads, up to 28 GB), which is the start of the grade's drop-in proof and
