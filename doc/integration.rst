@@ -537,7 +537,7 @@ those of release 1.2 rebuilt from its commit, whose pins release 1.2.1 kept.
    * - The slot's own static IR drop
      - VDD 1.02%, VSS 1.00%
      - VDD 1.12%, VSS 1.09%, so the top keeps 1.88% and 1.91% of the 3%
-   * - LEF, outline, pins, pin order, supply straps, function, registers
+   * - LEF outline, pins, pin order, supply straps, function and register map
      - as above
      - unchanged
 
