@@ -3,7 +3,8 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 DESIGN := mmse_slot
-BUILD_DIR ?= $(CURDIR)/build/$(DESIGN)
+include flow/levels.mk
+BUILD_DIR ?= $(CURDIR)/build/$(LEVEL_NAME)
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 SDC_FILE ?= $(CURDIR)/constraints/func.sdc
 NUM_CORES ?= 8
@@ -20,11 +21,12 @@ ROUTE := $(BUILD_DIR)/route
 ECO := $(BUILD_DIR)/eco
 FINAL := $(BUILD_DIR)/final
 VIEWS := $(FINAL)/views
-SETUP := $(SCRIPTS)/setup.tcl
+LEVEL_FILE := $(BUILD_DIR)/level.txt
+SETUP := $(SCRIPTS)/setup.tcl $(LEVEL_FILE)
 MODES := func shift
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 
-.PHONY: synth floorplan place cts route eco final views signoff picture route_picture check base FORCE
+.PHONY: synth floorplan place cts route eco final views signoff picture route_picture congestion_picture check base FORCE
 
 synth: $(SYNTH)/1_synth.v
 floorplan: $(FLOORPLAN)/2_floorplan.odb
@@ -33,7 +35,7 @@ cts: $(CTS)/4_cts.odb $(foreach m,$(MODES),$(CTS)/reports/cts_timing_$(m).txt)
 route: $(ROUTE)/5_route.odb $(foreach s,global_route detail_route,$(foreach m,$(MODES),$(ROUTE)/reports/$(s)_timing_$(m).txt))
 eco: $(ECO)/5_eco.odb $(foreach m,$(MODES),$(ECO)/reports/eco_timing_$(m).txt)
 final: $(FINAL)/6_final.gds $(foreach m,$(MODES),$(FINAL)/reports/final_timing_$(m).txt) $(FINAL)/routed.png
-views: $(VIEWS)/mmse_slot_SS.lib $(VIEWS)/mmse_slot_TT.lib $(VIEWS)/mmse_slot_FF.lib $(foreach m,$(MODES),$(VIEWS)/mmse_slot_$(m).sdc)
+views: $(foreach v,SS TT FF,$(VIEWS)/$(LEVEL_NAME)_$(v).lib) $(foreach m,$(MODES),$(VIEWS)/$(LEVEL_NAME)_$(m).sdc)
 
 # A stage reruns when the content of its inputs changes, not their dates.
 # Each stage keeps a list of its inputs' hashes, rewritten only when one of
@@ -51,11 +53,18 @@ define stage
   echo "$(1): $(@F), $$((SECONDS - start)) s"
 endef
 
+# the level's settings, rewritten only when one of them changes, so that
+# every stage of the level's build folder reruns on a change of its level
+$(LEVEL_FILE): FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' $(foreach v,$(LEVEL_SETTINGS),"$(v)=$($(v))") > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 # synthesis
 SYNTH_INPUTS := $(sort $(wildcard rtl/*.v)) $(wildcard flow/*.mk flow/*.sh flow/*.tcl) \
   $(wildcard constraints/*.sdc)
 
-$(SYNTH)/inputs.sha256: $(SYNTH_INPUTS) FORCE
+$(SYNTH)/inputs.sha256: $(SYNTH_INPUTS) $(LEVEL_FILE) FORCE
 	$(stamp)
 
 $(SYNTH)/1_synth.v: $(SYNTH)/inputs.sha256
@@ -171,17 +180,15 @@ $(foreach m,$(MODES),$(eval $(call timing_rule,final,$(FINAL)/6_final.odb,$(m)))
 
 # hand-off views, one session each: SS, TT and FF Liberty, the SDC of each mode
 define view_rule
-$(VIEWS)/$(1).sha256: $(FINAL)/6_final.gds $(CONSTRAINTS) $(SCRIPTS)/views.tcl scripts/read_libs.tcl FORCE
+$(VIEWS)/$(1).sha256: $(FINAL)/6_final.gds $(CONSTRAINTS) $(SCRIPTS)/views.tcl scripts/read_libs.tcl $(LEVEL_FILE) FORCE
 	$$(stamp)
 $(VIEWS)/$(2): $(VIEWS)/$(1).sha256
 	@cd $(CURDIR) && VIEW=$(1) $(OPENROAD) $(SCRIPTS)/views.tcl > $(VIEWS)/views_$(1).log 2>&1 \
 	  || { tail -n 30 $(VIEWS)/views_$(1).log; exit 1; }
 	@test -s $$@ && echo "views: $(2)"
 endef
-$(eval $(call view_rule,SS,mmse_slot_SS.lib))
-$(eval $(call view_rule,TT,mmse_slot_TT.lib))
-$(eval $(call view_rule,FF,mmse_slot_FF.lib))
-$(foreach m,$(MODES),$(eval $(call view_rule,$(m),mmse_slot_$(m).sdc)))
+$(foreach v,SS TT FF,$(eval $(call view_rule,$(v),$(LEVEL_NAME)_$(v).lib)))
+$(foreach m,$(MODES),$(eval $(call view_rule,$(m),$(LEVEL_NAME)_$(m).sdc)))
 
 $(FINAL)/picture.sha256: $(FINAL)/6_final.gds $(SCRIPTS)/picture.tcl FORCE
 	$(stamp)
@@ -191,11 +198,21 @@ $(FINAL)/routed.png: $(FINAL)/picture.sha256
 	  > $(FINAL)/picture.log 2>&1 || { tail -n 30 $(FINAL)/picture.log; exit 1; }
 	@test -s $@
 
-# doc/images/routed_1g2.png is the grade's routed picture in sixteen colours,
-# committed beside release 1.2's doc/images/routed.png
+# doc/images/routed_LEVEL.png is the level's routed picture in sixteen
+# colours, committed beside release 1.2's doc/images/routed.png and the
+# grade's routed_1g2.png
 route_picture: $(FINAL)/routed.png
 	@mkdir -p doc/images
-	pngquant --force --output doc/images/routed_1g2.png 16 $<
+	pngquant --force --output doc/images/routed_$(LEVEL).png 16 $<
+
+# doc/images/congestion_LEVEL.png is the estimated routing congestion of
+# the level's global route in eight colours, from scripts/congestion_map.tcl
+congestion_picture: $(ROUTE)/5_1_global_route.odb
+	@mkdir -p doc/images $(ROUTE)/reports
+	ODB=$< PNG=$(ROUTE)/reports/congestion.png CSV=$(ROUTE)/reports/congestion.csv QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -no_splash scripts/congestion_map.tcl > $(ROUTE)/reports/congestion_map.log 2>&1 \
+	  || { tail -n 30 $(ROUTE)/reports/congestion_map.log; exit 1; }
+	pngquant --force --output doc/images/congestion_$(LEVEL).png 8 $(ROUTE)/reports/congestion.png
 
 # placement reports and picture
 $(PLACE)/report_place.sha256: $(PLACE)/3_place.odb $(SDC_FILE) $(wildcard constraints/*.sdc) \
@@ -218,8 +235,11 @@ picture: $(PLACE)/placed.png
 	@mkdir -p doc/images
 	pngquant --force --output doc/images/placed.png 4 $<
 
-# CI-level checks: every check runs, and the tally decides
-CHECKS := signoff_design four_state unit_benches place signoff_early floorplan_targets gating vt
+# CI-level checks: every check runs, and the tally decides. The level is
+# the compact slot's, and the grade's constraints get sign-off's early check
+# on the synthesized netlist.
+CHECKS := signoff_design four_state unit_benches place signoff_early floorplan_targets gating vt \
+  signoff_early_1g2
 
 check:
 	@passed=0; failed=0; \
@@ -239,7 +259,7 @@ check:
 GRADE := $(DESIGN)_1g2
 
 check-signoff_design:
-	signoff run signoff/$(GRADE).toml --only lock,design,bench,coverage,mutants
+	signoff run signoff/$(LEVEL_NAME).toml --only lock,design,bench,coverage,mutants
 
 check-four_state:
 	scripts/four_state.sh
@@ -255,7 +275,14 @@ check-unit_benches:
 check-place: place
 
 check-signoff_early: $(PLACE)/3_place.odb
-	signoff run signoff/$(GRADE).toml --early $(PLACE)/3_place.odb
+	signoff run signoff/$(LEVEL_NAME).toml --early $(PLACE)/3_place.odb -D build=$(BUILD_DIR)
+
+# The grade's constraints on the synthesized netlist, which is the same at
+# every level: synthesis maps against a fixed target and reads no period
+# (flow/config.mk), and the compact's netlist equals release 1.3's byte for
+# byte.
+check-signoff_early_1g2: $(SYNTH)/1_synth.v
+	signoff run signoff/$(GRADE).toml --early $(SYNTH)/1_synth.v
 
 check-floorplan_targets: $(PLACE)/3_place.odb
 	$(OPENROAD) scripts/check_floorplan.tcl
@@ -363,10 +390,54 @@ signoff_1_2_1: release_1_2_1
 check-signoff_run_1_2_1:
 	signoff run signoff/$(DESIGN).toml -D base=$(BASE_BUILD) -D eco=$(ECO_BUILD) $(SIGNOFF_FLAGS)
 
-# Sign-off of the 1.2 GHz grade: release 1.2 rebuilt as the start of the
-# drop-in proof, the grade's layout to GDS and its views, the signoff
-# command whole, then the project's own checks on the final database.
-# Every check runs, and the tally decides.
+# Release 1.3, the 1.2 GHz grade, built by the make of its own commit
+# f648889 in a folder of its own, on the rebuilt base, at the thread count
+# of its recorded build. The compact's limits in the lock fail the lock
+# check of that commit's own configuration, so the grade is signed off here
+# by signoff/mmse_slot_1g2.toml on that build, with the head's constraints
+# at 833 ps, and then by its commit's own checks.
+R13_COMMIT := f6488893824528078be0c2c2cc5bcbcd634e96a4
+R13_DIR := $(CURDIR)/build/$(DESIGN)_1_3
+R13_SRC := $(R13_DIR)/src
+R13_BUILD := $(R13_DIR)/build
+R13_MAKE := cd $(R13_SRC) && env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u BUILD_DIR -u SDC_FILE -u SCRIPTS \
+  $(foreach v,$(LEVEL_SETTINGS),-u $(v)) $(MAKE) --no-print-directory BUILD_DIR=$(R13_BUILD) BASE_DIR=$(BASE_DIR) \
+  PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(BASE_CORES) PYTHON_EXE=$(PYTHON_EXE)
+R13_CHECKS := final_floorplan final_vt final_gating critical clock_tree views scan_shift four_state
+
+$(R13_SRC)/commit.txt:
+	rm -rf $(R13_SRC)
+	mkdir -p $(R13_SRC)
+	git archive $(R13_COMMIT) | tar -x -C $(R13_SRC)
+	echo $(R13_COMMIT) > $@
+
+release_1_3: $(R13_SRC)/commit.txt $(BASE_DIR)/digest.txt
+	$(R13_MAKE) final views
+
+signoff_1_3: release_1_3
+	@passed=0; failed=0; \
+	for name in signoff_run_1_3 $(R13_CHECKS); do \
+	  echo "== $$name"; \
+	  case $$name in \
+	    signoff_run_1_3) run="$(MAKE) --no-print-directory check-$$name" ;; \
+	    *) run="$(R13_MAKE) check-$$name" ;; \
+	  esac; \
+	  if ( eval "$$run" ); then \
+	    passed=$$((passed + 1)); echo "PASS $$name"; \
+	  else \
+	    failed=$$((failed + 1)); echo "FAIL $$name"; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+check-signoff_run_1_3:
+	signoff run signoff/$(GRADE).toml -D build=$(R13_BUILD) -D base=$(BASE_BUILD) $(SIGNOFF_FLAGS)
+
+# Sign-off of the level (the compact slot by default): release 1.2 rebuilt
+# as the start of the interface proof, the level's layout to GDS and its
+# views, the signoff command whole, then the project's own checks on the
+# final database. Every check runs, and the tally decides.
 SIGNOFF_CHECKS := signoff_run final_floorplan final_vt final_gating critical clock_tree views scan_shift four_state
 FINAL_FILES := $(FINAL)/6_final.odb $(FINAL)/6_final.spef $(FINAL)/6_final.v
 
@@ -383,14 +454,15 @@ signoff: base final views
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-.PHONY: $(addprefix check-,$(SIGNOFF_CHECKS)) signoff_run_1_2_1 release_1_2_1 signoff_1_2_1
+.PHONY: $(addprefix check-,$(SIGNOFF_CHECKS)) signoff_run_1_2_1 release_1_2_1 signoff_1_2_1 \
+  signoff_run_1_3 release_1_3 signoff_1_3
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv. A release then runs
 # signoff run --release on the same build, since one run cannot do both.
 SIGNOFF_FLAGS ?=
 
 check-signoff_run: $(FINAL_FILES) $(BASE_DIR)/digest.txt
-	signoff run signoff/$(GRADE).toml -D build=$(BUILD_DIR) -D base=$(BASE_BUILD) $(SIGNOFF_FLAGS)
+	signoff run signoff/$(LEVEL_NAME).toml -D build=$(BUILD_DIR) -D base=$(BASE_BUILD) $(SIGNOFF_FLAGS)
 
 check-final_floorplan: $(FINAL_FILES)
 	PLACED_ODB=$(FINAL)/6_final.odb $(OPENROAD) scripts/check_floorplan.tcl
@@ -425,7 +497,7 @@ check-clock_tree: $(FINAL_FILES)
 
 # the hand-off views read against each other and the block's own timing
 check-views: views
-	$(PYTHON_EXE) scripts/check_views.py $(BUILD_DIR)
+	$(PYTHON_EXE) scripts/check_views.py $(BUILD_DIR) --name $(LEVEL_NAME)
 
 check-scan_shift: $(FINAL_FILES)
 	scripts/scan_shift.sh $(FINAL)/6_final.v $(BUILD_DIR)/checks/scan_final

@@ -1,7 +1,10 @@
 set first_stages [get_pins -hierarchical *sync_stage1*/D]
 
-# one core_clk period in function, in either mode
-set crossing_bound 833
+# one core_clk period in function, in either mode, set by the level
+if {![info exists ::env(CORE_PERIOD_PS)] || ![string is double -strict $::env(CORE_PERIOD_PS)]} {
+  error "crossings.sdc: CORE_PERIOD_PS, the level's core_clk period in ps, is not set"
+}
+set crossing_bound $::env(CORE_PERIOD_PS)
 
 # Every apb_clk to core_clk path, and back, ends on a two-flop synchronizer
 # that tolerates any phase. The bound of one core period keeps each launch

@@ -1,7 +1,12 @@
 source /opt/signoff/sdc.tcl
 
-# core_clk's period in function: 833 ps, the 1.2 GHz grade
-set func_period 833
+# core_clk's period in function, in ps, set by the level: 909 for the
+# compact slot, 833 for the 1.2 GHz grade. The flow's make exports it and
+# each signoff configuration gives it to its modes.
+if {![info exists ::env(CORE_PERIOD_PS)] || ![string is double -strict $::env(CORE_PERIOD_PS)]} {
+  error "func.sdc: CORE_PERIOD_PS, the level's core_clk period in ps, is not set"
+}
+set func_period $::env(CORE_PERIOD_PS)
 
 # clocks
 create_clock -name core_clk -period $func_period [get_ports core_clk]

@@ -15,6 +15,13 @@ ports, outline and pins of release 1.2.1 and is built from the same RTL, and
 it drops into the place of a 1.2.1 slot on the chip. Where a figure below
 depends on the clock, it is given for both grades.
 
+Release 1.4 is the compact slot, signed off as the level ``mmse_slot_compact``:
+the same function and RTL, with core_clk at 909 ps, in a die of 162.000 x
+125.280 um. It keeps the ports and pin order of releases 1.2.1 and 1.3, while
+its outline, pin positions and supply straps are its own, so it is a new
+implementation with its own views rather than a drop-in. Every figure below
+that holds at 909 ps holds for it.
+
 The port list, stream framing and register map are in the interface description
 (Trierarch-MMSE slot interface). This document defines what the slot computes,
 to the bit, and how it is built.

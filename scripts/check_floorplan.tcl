@@ -1,6 +1,6 @@
 # usage: [FLOORPLAN_ODB=...] [PLACED_ODB=...] openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
-set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/mmse_slot"}]
+set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/mmse_slot_compact"}]
 set floorplan_odb [expr {[info exists ::env(FLOORPLAN_ODB)] ? $::env(FLOORPLAN_ODB) : "$build_dir/floorplan/2_floorplan.odb"}]
 set placed_odb [expr {[info exists ::env(PLACED_ODB)] ? $::env(PLACED_ODB) : "$build_dir/place/3_place.odb"}]
 
@@ -55,9 +55,15 @@ foreach inst [$block getInsts] {
   }
 }
 set start [expr {100 * $used / $core_area}]
-verdict utilization_start [expr {abs($start - 56) <= 1.5}] \
-  [format "%.1f%% at the floorplan, target 56 +/- 1.5, %d spare cells (%.1f um2) left out, %.1f%% with them" \
-    $start $spare_count $spare_used [expr {100 * ($used + $spare_used) / $core_area}]]
+# the level's target: 56% for the slot's outline, 62% for the compact slot
+if {![info exists ::env(START_UTILIZATION_PCT)]} {
+  puts "FAIL input: START_UTILIZATION_PCT, the level's starting utilization, is not set"
+  exit 1
+}
+set target $::env(START_UTILIZATION_PCT)
+verdict utilization_start [expr {abs($start - $target) <= 1.5}] \
+  [format "%.1f%% at the floorplan, target %s +/- 1.5, %d spare cells (%.1f um2) left out, %.1f%% with them" \
+    $start $target $spare_count $spare_used [expr {100 * ($used + $spare_used) / $core_area}]]
 
 # the placed design
 read_db $placed_odb

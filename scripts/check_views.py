@@ -440,6 +440,7 @@ def main():
     parser.add_argument("build_dir", nargs="?", default=os.path.join(ROOT, "build", "mmse_slot"))
     parser.add_argument("--views", help="views folder, by default BUILD_DIR/final/views")
     parser.add_argument("--measured", help="folder for the block's timing, by default BUILD_DIR/checks/views")
+    parser.add_argument("--name", default="mmse_slot", help="the views' file name, the level's name")
     parser.add_argument("--reuse", action="store_true", help="reuse the block's timing already measured there")
     arguments = parser.parse_args()
     build_dir = os.path.abspath(arguments.build_dir)
@@ -448,10 +449,9 @@ def main():
     os.makedirs(measured_dir, exist_ok=True)
     print(f"check_views: views {views}, block {build_dir}/final")
 
-    files = {kind: os.path.join(views, name) for kind, name in
-             (("lef", "mmse_slot.lef"), ("order", "mmse_slot_pins.txt"), ("gds", "mmse_slot.gds"),
-              ("SS", "mmse_slot_SS.lib"), ("TT", "mmse_slot_TT.lib"), ("FF", "mmse_slot_FF.lib"), ("netlist", "mmse_slot.v"),
-              ("spef", "mmse_slot.spef"), ("func", "mmse_slot_func.sdc"), ("shift", "mmse_slot_shift.sdc"))}
+    files = {kind: os.path.join(views, arguments.name + suffix) for kind, suffix in
+             (("lef", ".lef"), ("order", "_pins.txt"), ("gds", ".gds"), ("SS", "_SS.lib"), ("TT", "_TT.lib"),
+              ("FF", "_FF.lib"), ("netlist", ".v"), ("spef", ".spef"), ("func", "_func.sdc"), ("shift", "_shift.sdc"))}
     absent = [path for path in files.values() if not os.path.isfile(path) or os.path.getsize(path) == 0]
     if absent:
         fail(f"{len(absent)} views are missing or empty, such as {absent[0]}")

@@ -1,12 +1,14 @@
 include = "signoff/mmse_slot_1g2.limits.toml"
-design = "design.json"
+design = "design_1g2.json"
 patience = 3
 
-# The 1.2 GHz grade, a drop-in for release 1.2.1: the flow's build folder,
-# and release 1.2 rebuilt from its own commit as the start of the drop-in
-# proof. Other folders with -D build=FOLDER and -D base=FOLDER.
+# The 1.2 GHz grade, a drop-in for release 1.2.1: release 1.3 built by the
+# make of its commit f648889 (make release_1_3), and release 1.2 rebuilt
+# from its own commit as the start of the drop-in proof. Other folders with
+# -D build=FOLDER and -D base=FOLDER. The constraints are the head's, with
+# core_clk at the grade's 833 ps.
 [vars]
-build = "build/mmse_slot"
+build = "build/mmse_slot_1_3/build"
 base = "build/mmse_slot_1_2/build"
 
 [files]
@@ -27,10 +29,12 @@ name = "fakeram7_256x32"
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { CORE_PERIOD_PS = "833" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+vars = { CORE_PERIOD_PS = "833" }
 
 [[crossing]]
 scheme = "synchroniser"

@@ -31,15 +31,22 @@ foreach inst [$block getInsts] {
 }
 
 # outline
-# Fixed at RTL freeze: 171.504 x 131.760 um, which 56% utilization of the
-# scanned netlist and a 1.3:1 aspect gave then. Core heights are multiples of
-# 2.16 um, the common multiple of the row height (0.27) and the M4 pitch
-# (0.048), so that banks flush with either core edge keep their pins on M4
-# tracks. Widths step by 0.432 um (site 0.054, M5 pitch 0.048), and so does
-# the margin.
+# Set by the level (flow/levels.mk): the slot's core of 167.184 x 127.440 um,
+# which 56% utilization of the scanned netlist and a 1.3:1 aspect gave at
+# RTL freeze, or the compact slot's 157.680 x 120.960 um at 62%. Core
+# heights are multiples of 2.16 um, the common multiple of the row height
+# (0.27) and the M4 pitch (0.048), so that banks flush with either core edge
+# keep their pins on M4 tracks. Widths step by 0.432 um (site 0.054, M5
+# pitch 0.048), and so does the margin.
 set margin 2.16
-set core_width 167.184
-set core_height 127.440
+set core_width $::env(CORE_WIDTH_UM)
+set core_height $::env(CORE_HEIGHT_UM)
+foreach {value step} [list $core_width 0.432 $core_height 2.16] {
+  set steps [expr {$value / $step}]
+  if {abs($steps - round($steps)) > 1e-6} {
+    error "floorplan: core side $value um is not a multiple of $step um"
+  }
+}
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 puts [format "cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um, utilization %.1f%%" \

@@ -23,10 +23,13 @@ set_max_fanout 20 [current_design]
 remove_buffers
 
 # placement
-# The target density sits a little above the 56% that the cells fill of the
-# rows, to keep the lanes compact around the stall and broadcast nets
-# without crowding the routing.
-global_placement -timing_driven -routability_driven -density 0.62
+# The target density is the level's (flow/levels.mk): a little above the
+# share of the rows that the cells fill, to keep the lanes compact around
+# the stall and broadcast nets without crowding the routing. 0.62 for the
+# slot's outline at 56%, 0.69 for the compact slot at 62%.
+set density $::env(PLACE_DENSITY)
+puts "global_place: level $::env(LEVEL), density $density"
+global_placement -timing_driven -routability_driven -density $density
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns

@@ -39,7 +39,9 @@ proc unit_area {block prefix} {
   }
   return $area
 }
-set utilization 0.56
+# the level's starting utilization: 56% for the slot's outline, 62% for the
+# compact slot's
+set utilization [expr {$::env(START_UTILIZATION_PCT) / 100.0}]
 set halo 2.0
 set ingest_width [expr {[unit_area $block u_stream_in] / $utilization / $core_height}]
 set egress_width [expr {[unit_area $block u_stream_out] / $utilization / $core_height}]

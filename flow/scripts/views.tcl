@@ -3,6 +3,8 @@ set_thread_count $::env(NUM_CORES)
 set view $::env(VIEW)
 set final $build_dir/final
 set views $final/views
+# files by the level's name; the cell is mmse_slot at every level
+set name $::env(LEVEL_NAME)
 file mkdir $views
 
 # One corner a session, because with several loaded a Liberty view takes
@@ -26,13 +28,13 @@ set_propagated_clock [all_clocks]
 read_spef $final/6_final.spef
 
 if {$view ni {SS TT FF}} {
-  write_sdc -no_timestamp $views/mmse_slot_$mode.sdc
+  write_sdc -no_timestamp $views/${name}_$mode.sdc
   exit
 }
 
 # timing model
-set lib_file $views/mmse_slot_$corner.lib
-write_timing_model -library_name mmse_slot_$corner -cell_name mmse_slot $lib_file
+set lib_file $views/${name}_$corner.lib
+write_timing_model -library_name ${name}_$corner -cell_name mmse_slot $lib_file
 
 # supply pins
 # The model writes VDD and VSS as signal inputs. They are rewritten as
@@ -59,10 +61,10 @@ if {$corner ne "SS"} {
 }
 
 # abstract, netlist and parasitics
-write_abstract_lef -bloat_occupied_layers $views/mmse_slot.lef
-file copy -force $final/6_final.v $views/mmse_slot.v
-file copy -force $final/6_final.spef $views/mmse_slot.spef
-file copy -force $final/6_final.gds $views/mmse_slot.gds
+write_abstract_lef -bloat_occupied_layers $views/$name.lef
+file copy -force $final/6_final.v $views/$name.v
+file copy -force $final/6_final.spef $views/$name.spef
+file copy -force $final/6_final.gds $views/$name.gds
 
 # pin order
 # One line a port, by edge and then along it: west and east from north to
@@ -97,7 +99,7 @@ foreach bterm [$block getBTerms] {
     lappend pins [list $edge $key [$bterm getName] [string tolower [$bterm getIoType]] [$layer getName] $x $y]
   }
 }
-set out [open $views/mmse_slot_pins.txt w]
+set out [open $views/${name}_pins.txt w]
 puts $out "# port direction edge layer x_um y_um"
 foreach edge {north west east south top} {
   foreach pin [lsort -real -index 1 [lsearch -all -inline -index 0 $pins $edge]] {
