@@ -84,3 +84,8 @@ release_1_3_detail,3d48170,detail_route,10.6,0.0,10.2,0,0,12010.6,93994,50 min d
 release_1_3,8bd88f2,signoff,10.6,,10.2,0,0,12010.6,93994,make signoff on the release build: 46.4 min; signoff run --record SIGNOFF PASS 29 checks; frozen 0 changes against the rebuilt 1.2; power 59.96 mW; port skew 21.0 ps; clock slew 44.4 ps; IR 1.12%; SLVT 17.86%; own checks 9 of 9
 signoff_release_1_3_release,f648889,signoff,10.6,,10.2,0,0,12010.6,93994,signoff run --release on the release_1_3 build from a clean clone: SIGNOFF PASS 30 checks; 19 min
 g3_place,dd7ffd2,place,-41.0,-30297.0,-13.8,,,10734.7,79824,release 1.3 floorplan with global placement not keeping its resizer's buffering (-keep_resize_below_overflow 0): 10130 cells to SLVT under 25 ps and repair leave -36.5 ps before legalisation and -41.0 after; stall +28.1; 626 um2 less area; the buffering is needed for closure
+c1_place,794405d,place,13.4,0.0,-14.1,,,10735.9,80846,compact level at 8 threads: core 157.680 x 120.960 um; 62.1% at the floorplan (62.7% with 1062 spares); global placement density 0.69 (raised by the placer to 0.745 and 0.712 in its timing-driven passes); its second pass removed 10862 and put back 3910 buffers (1.3: 11995 at 833 ps; 1.2: 4227 at 909 ps); SLVT 5.3% (4266 cells under 25 ps); placed 63.7%; stall +294.1; broadcast +440.6; worst group lane operand to partial products +13.4 ps
+c1_cts,794405d,cts,11.7,0.0,11.0,,,11315.9,85591,tree without the gate branch step: core_clk registers 319.9 to 386.6 ps at the placement estimate after the ungated moves (1.3: 317.7 to 389.3); setup -28.8 ps and hold -61.9 ps before repair (1.3: -61.2 and -52.5); worst path before repair lane operand to partial products with the launch branch 21 ps after the capture branch; 2903 hold buffers; SLVT 8.8%
+c1_global_route,794405d,global_route,-4.5,-9.2,15.0,0,,11341.2,85896,no overflow after 10 extra iterations (1.3: 12); usage M2 54.5% M3 39.6% M4 26.4% total 24.3%; estimated congestion (RUDY) highest in the four lane regions and the reduction tree at the centre, bins up to 105%, tiles of 16 x 12.5 um at 41 to 68% (doc/images/congestion_compact.png); no density change asked for
+c1b_cts,794405d,cts,,,,,,,,c1's placement with a clock gate step to the median (12 ps, 60 um, 4 threads): registers 319.9 to 412.9 ps before the step; 86 gates moved; 332.4 to 388.4 ps after the ungated moves (56.0 ps against c1's 66.7); setup -29.3 ps and hold -49.3 ps before repair; the step also moved gates that sit below another gate, off their upper gate's clock, and a buffer-removal pass left the repair to crash (segmentation fault); step rewritten
+c1c_cts,794405d,cts,,,,,,,,c1's placement with the gate step aimed at the upper quartile (late gates within 30 um only): 104 gates moved; registers 336.8 to 408.8 ps after the ungated moves (72.0 ps), worse than c1b since the ungated step could not follow the raised median; dropped

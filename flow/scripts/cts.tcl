@@ -280,6 +280,178 @@ foreach group $groups {
 }
 puts "cts: [llength $groups] far register groups"
 
+# clock gate branches to the median
+# The builder hangs each clock gate on its top tree by an estimate of the
+# delay below the gate, and in release 1.3 it placed the large branches
+# (128 to 224 registers, four cells below the gate, about 110 ps) up to
+# 116 ps earlier on the top tree than the small ones (36 registers, three
+# cells, about 73 ps), so that the large branches' registers came 80 ps
+# before the small ones' at SS: the 77.3 ps of skew at TT over the core_clk
+# registers (runs/clock_gate_branches.rst). Each core_clk gate on the top
+# tree whose registers' mean arrival at SS is more than 12 ps from the
+# median of all core_clk registers moves its CLK pin to the top tree net
+# within 60 um whose arrival makes up the difference: a late branch to an
+# earlier net, an early one to a later net. A net takes at most two moved
+# gates in a round, and a move that leaves over 40 ps of slew at the gate,
+# or gains less than 5 ps, is undone. A gate moved earlier leaves its
+# enable paths as much less time, which the repair below sees.
+proc gate_branches {block} {
+  set branches {}
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set clock [$inst findITerm CLK]
+    if {[$clock getNet] eq "NULL"} {
+      continue
+    }
+    set arrivals {}
+    foreach end [get_fanout -from [get_pins "[get_full_name [sta::find_instance [$inst getName]]]/GCLK"] -flat -endpoints_only] {
+      if {![get_property $end is_register_clock]} {
+        continue
+      }
+      set clocks [get_property $end clocks]
+      if {[llength $clocks] == 0 || [get_name [lindex $clocks 0]] ne "core_clk"} {
+        continue
+      }
+      set arrival [pin_arrival $end]
+      if {$arrival ne ""} {
+        lappend arrivals $arrival
+      }
+    }
+    if {[llength $arrivals] > 0} {
+      dict set branches [$inst getName] [list $inst [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}] \
+        [llength $arrivals]]
+    }
+  }
+  return $branches
+}
+
+proc core_register_arrivals {} {
+  set arrivals {}
+  foreach pin [all_registers -clock_pins] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    set clocks [get_property $pin clocks]
+    if {[$inst getMaster] ne "NULL" && ![[$inst getMaster] isBlock] && ![string match ICG* [[$inst getMaster] getName]]
+        && [llength $clocks] > 0 && [get_name [lindex $clocks 0]] eq "core_clk"} {
+      set arrival [pin_arrival $pin]
+      if {$arrival ne ""} {
+        lappend arrivals $arrival
+      }
+    }
+  }
+  set arrivals [lsort -real $arrivals]
+  return [list [lindex $arrivals 0] [lindex $arrivals [expr {[llength $arrivals] / 2}]] [lindex $arrivals end]]
+}
+
+estimate_parasitics -placement
+lassign [core_register_arrivals] first median last
+set target $median
+puts [format "cts: core_clk registers %.1f to %.1f ps, median %.1f ps, before the gate moves" $first $last $median]
+set gate_held {}
+set gate_moves_total 0
+for {set round 0} {$round < 3} {incr round} {
+  set branches [gate_branches $block]
+  set top_nets [ungated_nets $block core_clk]
+  set top {}
+  foreach net $top_nets {
+    dict set top [$net getName] 1
+  }
+  set candidates [tap_candidates $top_nets]
+  set loads {}
+  set moves {}
+  set order {}
+  dict for {name entry} $branches {
+    lassign $entry inst mean count
+    lappend order [list $name [expr {abs($mean - $target)}] [expr {$mean - $target}]]
+  }
+  foreach entry [lsort -real -decreasing -index 1 $order] {
+    lassign $entry name - offset
+    if {abs($offset) <= 12} {
+      continue
+    }
+    set inst [lindex [dict get $branches $name] 0]
+    set clock [$inst findITerm CLK]
+    set net [$clock getNet]
+    # A gate below another gate keeps its clock, which the upper gate
+    # enables, and a gate that is the only load of its net stays, so that
+    # no buffer is left without a load.
+    if {![dict exists $top [$net getName]]} {
+      continue
+    }
+    set loads_here 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "INPUT"} {
+        incr loads_here
+      }
+    }
+    if {$loads_here < 2} {
+      continue
+    }
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      continue
+    }
+    set driver_arrival [pin_arrival [sta::find_pin "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]]
+    if {$driver_arrival eq ""} {
+      continue
+    }
+    set wanted [expr {$driver_arrival - $offset}]
+    set skip [list [$net getName]]
+    if {[dict exists $gate_held $name]} {
+      lappend skip {*}[dict get $gate_held $name]
+    }
+    dict for {load_net count} $loads {
+      if {$count >= 2} {
+        lappend skip $load_net
+      }
+    }
+    lassign [$inst getLocation] x y
+    set best [nearest_in_time $candidates $x $y $wanted 60 $skip]
+    if {$best eq ""} {
+      continue
+    }
+    lassign $best best_net best_inst best_arrival
+    if {abs($best_arrival - $wanted) > abs($offset) - 5} {
+      continue
+    }
+    $clock disconnect
+    $clock connect $best_net
+    dict incr loads [$best_net getName]
+    lappend moves [list $name $clock $net $offset]
+    puts [format "cts: gate %s %+.1f ps off the target, CLK from %s to %s (%+.1f ps)" $name $offset \
+      [$net getName] [$best_net getName] [expr {$best_arrival - $driver_arrival}]]
+  }
+  puts "cts: gate round $round moved [llength $moves] gates"
+  if {[llength $moves] == 0} {
+    break
+  }
+  estimate_parasitics -placement
+  set after [gate_branches $block]
+  set undone 0
+  foreach move $moves {
+    lassign $move name clock net offset
+    set slew [get_property [sta::find_pin "$name/CLK"] slew_max]
+    set new_offset [expr {[dict exists $after $name] ? [lindex [dict get $after $name] 1] - $target : 1e9}]
+    if {$slew > 40 || abs($new_offset) > abs($offset) - 5} {
+      dict lappend gate_held $name [[$clock getNet] getName]
+      $clock disconnect
+      $clock connect $net
+      incr undone
+      puts [format "cts: gate %s back on %s, slew %.1f ps, %+.1f ps off the target" $name [$net getName] $slew $new_offset]
+    } else {
+      incr gate_moves_total
+    }
+  }
+  if {$undone > 0} {
+    estimate_parasitics -placement
+  }
+}
+
+estimate_parasitics -placement
+lassign [core_register_arrivals] first median last
+puts [format "cts: %d gates moved, core_clk registers %.1f to %.1f ps, median %.1f ps" $gate_moves_total $first $last $median]
+
 # ungated registers to the median
 # The builder balances the 35 ungated registers against the gated branches
 # only coarsely, and the far register buffers above add their own delay.
@@ -288,9 +460,10 @@ puts "cts: [llength $groups] far register groups"
 # within 50 um whose arrival makes up the difference. The delay buffers that
 # the builder puts in for balancing give a ladder of arrivals to choose from.
 # A net takes at most two moved buffers in a round, and a move that leaves
-# over 40 ps of slew at the buffer is undone. Clock gates stay where the
-# builder put them: moving one earlier, as tried, took setup at SS from -49
-# to -66 ps before repair, through the paths into the gates' enables.
+# over 40 ps of slew at the buffer is undone. The clock gates were moved by
+# the step above; at 909 ps in release 1.1, moving gates earlier had taken
+# setup at SS from -49 to -66 ps before repair, through the paths into the
+# gates' enables, so the median here is taken again after their moves.
 estimate_parasitics -placement
 set core_registers {}
 foreach pin [all_registers -clock_pins] {
