@@ -241,18 +241,28 @@ picture: $(PLACE)/placed.png
 CHECKS := signoff_design four_state unit_benches place signoff_early floorplan_targets gating vt \
   signoff_early_1g2
 
+# Runs the checks named in the first argument by this make, then those in
+# the third by the make given in the second, and tallies them.
+define tally
+@passed=0; failed=0; \
+for name in $(1) $(addprefix own:,$(3)); do \
+  echo "== $${name#own:}"; \
+  case $$name in \
+    own:*) run="$(2) check-$${name#own:}" ;; \
+    *) run="$(MAKE) --no-print-directory check-$$name" ;; \
+  esac; \
+  if ( eval "$$run" ); then \
+    passed=$$((passed + 1)); echo "PASS $${name#own:}"; \
+  else \
+    failed=$$((failed + 1)); echo "FAIL $${name#own:}"; \
+  fi; \
+done; \
+echo "$$passed passed, $$failed failed"; \
+test $$failed -eq 0
+endef
+
 check:
-	@passed=0; failed=0; \
-	for name in $(CHECKS); do \
-	  echo "== $$name"; \
-	  if $(MAKE) --no-print-directory check-$$name; then \
-	    passed=$$((passed + 1)); echo "PASS $$name"; \
-	  else \
-	    failed=$$((failed + 1)); echo "FAIL $$name"; \
-	  fi; \
-	done; \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	$(call tally,$(CHECKS))
 
 .PHONY: $(addprefix check-,$(CHECKS))
 
@@ -371,21 +381,7 @@ release_1_2_1: $(R121_SRC)/commit.txt $(BASE_DIR)/digest.txt
 R121_CHECKS := final_floorplan final_vt final_gating critical clock_tree views scan_shift four_state
 
 signoff_1_2_1: release_1_2_1
-	@passed=0; failed=0; \
-	for name in signoff_run_1_2_1 base_digest_fault $(R121_CHECKS); do \
-	  echo "== $$name"; \
-	  case $$name in \
-	    signoff_run_1_2_1|base_digest_fault) run="$(MAKE) --no-print-directory check-$$name" ;; \
-	    *) run="$(R121_MAKE) check-$$name" ;; \
-	  esac; \
-	  if ( eval "$$run" ); then \
-	    passed=$$((passed + 1)); echo "PASS $$name"; \
-	  else \
-	    failed=$$((failed + 1)); echo "FAIL $$name"; \
-	  fi; \
-	done; \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	$(call tally,signoff_run_1_2_1 base_digest_fault,$(R121_MAKE),$(R121_CHECKS))
 
 check-signoff_run_1_2_1:
 	signoff run signoff/$(DESIGN).toml -D base=$(BASE_BUILD) -D eco=$(ECO_BUILD) $(SIGNOFF_FLAGS)
@@ -415,21 +411,7 @@ release_1_3: $(R13_SRC)/commit.txt $(BASE_DIR)/digest.txt
 	$(R13_MAKE) final views
 
 signoff_1_3: release_1_3
-	@passed=0; failed=0; \
-	for name in signoff_run_1_3 $(R13_CHECKS); do \
-	  echo "== $$name"; \
-	  case $$name in \
-	    signoff_run_1_3) run="$(MAKE) --no-print-directory check-$$name" ;; \
-	    *) run="$(R13_MAKE) check-$$name" ;; \
-	  esac; \
-	  if ( eval "$$run" ); then \
-	    passed=$$((passed + 1)); echo "PASS $$name"; \
-	  else \
-	    failed=$$((failed + 1)); echo "FAIL $$name"; \
-	  fi; \
-	done; \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	$(call tally,signoff_run_1_3,$(R13_MAKE),$(R13_CHECKS))
 
 check-signoff_run_1_3:
 	signoff run signoff/$(GRADE).toml -D build=$(R13_BUILD) -D base=$(BASE_BUILD) $(SIGNOFF_FLAGS)
@@ -442,17 +424,7 @@ SIGNOFF_CHECKS := signoff_run final_floorplan final_vt final_gating critical clo
 FINAL_FILES := $(FINAL)/6_final.odb $(FINAL)/6_final.spef $(FINAL)/6_final.v
 
 signoff: base final views
-	@passed=0; failed=0; \
-	for name in $(SIGNOFF_CHECKS); do \
-	  echo "== $$name"; \
-	  if $(MAKE) --no-print-directory check-$$name; then \
-	    passed=$$((passed + 1)); echo "PASS $$name"; \
-	  else \
-	    failed=$$((failed + 1)); echo "FAIL $$name"; \
-	  fi; \
-	done; \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	$(call tally,$(SIGNOFF_CHECKS))
 
 .PHONY: $(addprefix check-,$(SIGNOFF_CHECKS)) signoff_run_1_2_1 release_1_2_1 signoff_1_2_1 \
   signoff_run_1_3 release_1_3 signoff_1_3

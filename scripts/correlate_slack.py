@@ -2,7 +2,7 @@
 """Compares the flow's slack with sign-off's at sign-off's worst endpoints.
 
 usage: correlate_slack.py --signoff build/signoff/mmse_slot --odb build/mmse_slot/final/6_final.odb
-           --spef build/mmse_slot/final/6_final.spef [--sdc MODE=FILE ...] [--count 20]
+           [--spef build/mmse_slot/final/6_final.spef] [--sdc MODE=FILE ...] [--count 20]
            [--work DIR] [--threads 2] [--spef-first] [--signoff-liberty] [--reuse] --out runs/NAME.rst
 
 Sign-off's worst setup endpoints are taken at its slow corner and its worst
@@ -11,8 +11,10 @@ its timing runs (timing/MODE/CORNER/sta.tsv). The worst of each is held
 against report.json first. scripts/correlate_slack.tcl then times the same
 endpoints on the flow's parasitics, one openroad session for each mode and
 corner, run from the current folder. The SDC of a mode defaults to
-constraints/MODE.sdc. Difference is the flow's slack less sign-off's, so a
-positive difference is an optimistic flow.
+constraints/MODE.sdc. Without --spef the flow's timer uses the placement
+estimate with the tree stage's clock wire setting, as the repair after the
+tree does. Difference is the flow's slack less sign-off's, so a positive
+difference is an optimistic flow.
 """
 import argparse
 import concurrent.futures
@@ -216,7 +218,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--signoff", required=True)
     parser.add_argument("--odb", required=True)
-    parser.add_argument("--spef", required=True)
+    parser.add_argument("--spef", default="", help="the flow's SPEF; without it the placement estimate")
     parser.add_argument("--sdc", action="append", default=[], metavar="MODE=FILE")
     parser.add_argument("--count", type=int, default=20)
     parser.add_argument("--work", default="build/correlation")
@@ -226,7 +228,7 @@ def main():
     parser.add_argument("--reuse", action="store_true", help="read the flow's logs of an earlier run in --work")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
-    for path in (args.odb, args.spef):
+    for path in [args.odb] + ([args.spef] if args.spef else []):
         if not os.path.isfile(path):
             raise Failure(f"no file {path}")
     sdc_files = {}
@@ -327,7 +329,7 @@ def main():
     name = os.path.basename(os.path.normpath(args.signoff))
     text = [f"Slack correlation of {name}", "=" * len(f"Slack correlation of {name}"), "",
             f"Sign-off's run in ``{args.signoff}`` is compared with the flow's timer on ``{args.odb}`` and "
-            f"``{args.spef}``, one session for each mode and corner. Slack is in ps, and the difference is "
+            f"{f'``{args.spef}``' if args.spef else 'the placement estimate'}, one session for each mode and corner. Slack is in ps, and the difference is "
             f"the flow's slack less sign-off's.", "", "Summary", "-------", "",
             table(["Check", "Mode", "Corner", "Endpoints", "Timed by the flow", "Mean difference", "Largest difference",
                    "Most optimistic"],

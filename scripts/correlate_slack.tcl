@@ -77,6 +77,7 @@ if {$spef ne ""} {
   set parasitics "SPEF $spef[expr {$spef_first ? { read before and after the SDC} : {}}]"
 } else {
   source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+  set_wire_rc -clock -layer M5
   estimate_parasitics -placement
   set parasitics "placement estimate"
 }
