@@ -14,6 +14,14 @@ limits, by a reviewer who had the requirements, the plan and the measured
 figures of release 1.2.1. Each is covered by the grade's trials or by its
 release build (run ``release_1_3``).
 
+Cases 28 to 32 came from the review of the compact slot's plan, locked
+limits and work request, by a reviewer who had the requirements, the plan,
+the flow scripts and the measured figures of releases 1.2.1 and 1.3. Cases
+33 to 36 came from the review of release 1.3 and are acted on in the compact
+slot. Each is covered by the compact's trials, its release build (run
+``release_1_4``) or the sign-off of release 1.3 at the head (run
+``signoff_1_3_head``).
+
 .. list-table::
    :header-rows: 1
    :widths: 4 40 8 28 20
@@ -285,3 +293,82 @@ release build (run ``release_1_3``).
        beside release 1.2.1's as a change that the chip sees (Integration notes, Power).
      - Sign-off's ``ir`` check on the grade's release build with each bank at 4.4 mW: VDD 1.12% and
        VSS 1.09% (release 1.2.1 1.02% and 1.00%), given in the integration notes (The 1.2 GHz grade).
+   * - 28
+     - Global placement runs at a fixed density of 0.62, chosen for 56% of the rows. In the compact
+       outline the cells fill about 63% of the rows left by the banks and halos, so the placer would
+       stop or raise the density by itself, and the first trial's congestion and stall figures would
+       rest on a setting nobody chose.
+     - high
+     - The density is a setting of the level (``flow/levels.mk``): its fill plus the slot's margin,
+       0.69 for the compact slot, and each trial records the density used.
+     - The run table's trial rows (``c1_place``: density 0.69, raised by the placer's timing-driven
+       passes to 0.745 and 0.712) and the compact's global placement log, which prints the level and
+       the density.
+   * - 29
+     - The design description held core_clk at 0.833 ns since the grade, and sign-off runs the bench
+       and the power workload at that period. A compact configuration naming it would fail ``power``
+       at 909 ps, or read 1.2 GHz activity against the 56.0 mW goal.
+     - high
+     - Each level has its own design description: ``design.json`` at 0.909 ns for the compact slot,
+       ``design_1g2.json`` at 0.833 ns for the grade.
+     - Sign-off's ``bench`` (16 runs, 454 cycles a problem) and ``power`` on the compact's release
+       build (run ``release_1_4``).
+   * - 30
+     - The compact's limits in the lock make the lock check fail at release 1.3's commit f648889, so
+       signing 1.3 off at its own commit fails, and a fallback that rebuilds the grade from its commit
+       only would leave 1.3 with no passing sign-off anywhere.
+     - high
+     - Release 1.3 is built by the make of f648889 and signed off again at the head by its
+       configuration there (``make signoff_1_3``), as release 1.2.1 is by that of ec9e3c2.
+     - ``make signoff_1_3`` at the head (run ``signoff_1_3_head``).
+   * - 31
+     - The tree and repair scripts change for the compact, so a proof that the grade's placement is
+       unchanged would miss its tree, routing and slack, and release 1.4's ``--record`` would rewrite
+       the grade's rows from a build that is not 1.3.
+     - medium
+     - The grade is built only by its own commit's make. The record's rows for the grade change only
+       from such a build.
+     - Run ``signoff_1_3_head`` on the build of f648889's make, and the diff of runs/signoff.csv at
+       release 1.4, whose grade rows are those of that run or of ``release_1_3``.
+   * - 32
+     - Moving CI's placement and early check to the compact leaves the grade's constraints, now shared
+       and set by the level, with no early check in CI, and a second placement would take CI past its
+       time.
+     - medium
+     - CI places the compact and runs the early check on it, and runs the early check of the grade's
+       configuration on the synthesized netlist, which is the same at every level.
+     - ``make check`` (``signoff_early`` on the compact's placement, ``signoff_early_1g2`` on the
+       netlist: lock, sdc, constrained and exceptions at 833 ps).
+   * - 33
+     - The core_clk skew of release 1.3 is 77.3 ps, set between clock gate branches, and the tree
+       costs about 60 ps of setup before repair. The lanes' operand and partial product branches were
+       not rebalanced.
+     - medium
+     - Find the branches that set it and balance them at the cause in the compact's tree, and give the
+       skew by branch and the setup before repair beside 1.2.1's and 1.3's, aiming at 50 ps or below.
+     - runs/clock_gate_branches.rst (the cause on 1.3's final database, the trials ``c1`` to ``c1d``)
+       and sign-off's ``clocks`` on run ``release_1_4``.
+   * - 34
+     - The grade's cell area rose by 648.9 um², nearly all of it buffering that timing-driven global
+       placement keeps (11,995 buffers at 833 ps against 4,227 at 909 ps).
+     - medium
+     - Count that buffering at each trial of the compact and keep it to what the paths need.
+     - The run table (``c1_place``: 3,910 buffers kept) and the release record (run ``release_1_4``).
+   * - 35
+     - The README carries five releases' narratives in 22,000 characters, ahead of what a reader
+       taking the block over needs first.
+     - low
+     - The README keeps the state, a table of releases, the figure table, tools and use. Each
+       release's narrative moves to the release history, true to the run records.
+     - The release history and the README at release 1.4.
+   * - 36
+     - The repair margins were set from release 1.2.1's correlation of the flow's slack with
+       sign-off's; the compact slot has no table of its own.
+     - medium
+     - Correlate the flow's slack with sign-off's at the worst 20 setup and 20 hold endpoints of each
+       mode of the compact, commit the table, and set the margins from it.
+     - runs/slack_correlation_1_4.rst (final: equal at all 80 endpoints) and
+       runs/slack_correlation_1_4_tree.rst (after the tree: at most 6.7 ps optimistic in setup, 17.5 ps
+       in hold) on run ``release_1_4``. The tree's hold margin of 15 ps is 2.5 ps short of that table,
+       and its setup margin 5 ps more than it needs. The release keeps the margins it was built with,
+       since a change is a new build, and the next build takes 18 ps and 10 ps.

@@ -542,7 +542,7 @@ those of release 1.2 rebuilt from its commit, whose pins release 1.2.1 kept.
      - unchanged
 
 Closure at 833 ps
-^^^^^^^^^^^^^^^^^
+~~~~~~~~~~~~~~~~~
 
 The first trial (run ``g1``) synthesized and placed the 1.2.1 function with
 the flow of release 1.2, changing nothing but the period. Synthesis already
@@ -658,28 +658,218 @@ Closure needs it: with global placement reverting those changes (run
 larger SLVT share on the buffered placement, and a better balance of the
 lanes' clock gate branches, are the next steps to take area and margin back.
 
+The compact slot
+----------------
+
+A cost-down chip variant carries twelve slots at 1.1 GHz on a tighter pitch.
+Release 1.4 is the compact slot, signed off as the level
+``mmse_slot_compact`` (``signoff/mmse_slot_compact.toml``). It has the
+function of releases 1.2.1 and 1.3 (STATUS.IDLE, ID 0x4D4D5302, the IDLE
+flops in the chains) at 909 ps in a die 10.2% smaller. It is a new
+implementation with its own views, not a drop-in: ports and pin order stay
+those of 1.2.1 and 1.3, and sign-off's ``frozen`` check holds them to release
+1.2 rebuilt from its commit (``make base``), whose ports and pin order both
+later releases kept. The outline, the pin positions and the supply straps
+are the compact slot's own.
+
+The level is chosen in ``flow/levels.mk``. It sets core_clk's period (which
+the constraints read from ``CORE_PERIOD_PS`` and each sign-off configuration
+gives its modes), the design description that sign-off's bench and power
+workload run at (``design.json`` at 909 ps, ``design_1g2.json`` at 833 ps for
+the grade), the core outline, the starting utilization that sizes the
+stream strips, the global placement density, the build folder and the view
+names. The pins spread over the core height less 1 um at each end.
+
+.. list-table:: Outline of the compact slot
+   :header-rows: 1
+
+   * - Item
+     - Release 1.2.1 and 1.3
+     - Compact slot
+   * - Core
+     - 167.184 x 127.440 um
+     - 157.680 x 120.960 um (365 sites of 0.432 um, 56 rows of 2.16 um)
+   * - Die
+     - 171.504 x 131.760 um, 22,597 um²
+     - 162.000 x 125.280 um, 20,295 um², 1.29:1
+   * - Utilization at the floorplan
+     - 55.6% (56.1% with spares, release 1.3)
+     - 62.1% (62.7% with the 1,062 spares)
+   * - Channel between the north and south banks
+     - 43.4 um
+     - 36.96 um
+   * - West and east pins, M4
+     - over 125.4 um
+     - the same order over 118.96 um
+   * - Global placement density
+     - 0.62
+     - 0.69
+   * - Ingest and egress strips
+     - from the stream units' area at 56%
+     - 4.44 um and 3.96 um, from their area at 62%
+
+Closure at 909 ps in the compact outline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first trial (run ``c1``) placed the compact outline with the grade's
+flow at 909 ps, changing only the level. Synthesis gives the same netlist at
+every level, since the mapper works to a fixed 600 ps target (the compact's
+netlist equals release 1.3's byte for byte). Global placement ran at the
+density of 0.69. Its timing-driven passes raised the target to 0.745 and
+then 0.712 by themselves, and the second pass kept 3,910 buffers (release
+1.2: 4,227 at 909 ps; release 1.3: 11,995 at 833 ps). After placement repair
+the worst setup at SS on the placement estimate was +13.4 ps, with SLVT at
+5.3% of the cells and 63.7% of the core placed. By group
+(``scripts/path_groups.tcl``):
+
+.. list-table:: Worst setup at SS after placement, run ``c1``
+   :header-rows: 1
+
+   * - From, to
+     - Endpoints within 80 ps
+     - Worst slack
+   * - lane operand register to partial products (``right`` to ``low``, ``high``)
+     - 412
+     - +13.4 ps
+   * - lane shift to product register
+     - 41
+     - +26.7 ps
+   * - sequencer to lane operand registers
+     - 74
+     - +28.6 ps
+   * - sequencer to the stream egress
+     - 57
+     - +30.2 ps
+   * - lane product register to the VRF write
+     - 468
+     - +35.4 ps
+   * - scalar unit, inside
+     - 5
+     - +38.0 ps
+   * - reduction tree, inside
+     - 8
+     - +39.4 ps
+   * - stall register to the clock gate enables
+     - 155
+     - +294.1 ps
+   * - scalar step register to the lane operand registers (broadcast)
+     - 136
+     - +440.6 ps
+
+Of the 1,145 endpoints within 80 ps, 42 were within 30 ps and none below
++10 ps. No bank or port path was among them. After the tree, before its
+repair, setup read -28.8 ps and hold -61.9 ps. The worst path ran from a
+lane operand register to a partial product register, with its launch
+branch 21 ps after its capture branch. Global route took setup to -4.5 ps
+(TNS -9.2 ps) with hold at +15.0 ps and no overflow after ten extra
+iterations (the grade took twelve). Routing used 24.3% of the resources,
+54.5% of M2 and 39.6% of M3. The estimated congestion
+(``scripts/congestion_map.tcl``, doc/images/congestion_compact.png) is
+highest in the four lane regions and in the reduction tree at the centre,
+at up to 105% in single bins and 61% to 68% in tiles of 16 x 12.5 um, so the
+map asked for no change of density.
+
+The closure plan, from those reports, in this order:
+
+- Vt by slack as in the grade (``flow/scripts/vt_swap.tcl``), within 25 ps
+  at placement and 20 ps after the tree, capped at 20% of the cells against
+  the 28% allowed.
+- The clock gate branches balanced at their cause (runs/clock_gate_branches.rst).
+  The builder hangs the large branches too early on its top tree, so after
+  the builder each gate on the top tree whose registers' mean arrival is
+  more than 12 ps from the median moves its clock pin to the top tree net
+  that makes up the difference (``flow/scripts/cts.tcl``). Trial ``c1d``
+  took the register arrivals at the placement estimate from a span of
+  66.7 ps to 56.0 ps and hold before repair from -61.9 ps to -47.3 ps, with
+  setup before repair unchanged. Trial ``c1c``, aimed at the upper quartile
+  so that most moves would be later ones, spanned 72.0 ps and was dropped.
+- No density change, since global route had no overflow and the map's
+  hottest tiles stay under 70%.
+- The repair margins of the grade, 10 ps of setup at placement, 15 ps after
+  the tree and 15 ps of hold.
+
+Nothing else was changed. The release build then ran from an empty build
+folder (run ``release_1_4``, runs/release_1_4.rst). Global route read -1.5 ps
+of setup with no overflow, detailed route +17.7 ps, and the ECO stage had
+nothing to fix. Sign-off read +17.7 ps of setup at SS and +11.0 ps of hold
+at FF, with the flow's slack equal to sign-off's at its worst 20 setup and
+20 hold endpoints of each mode (runs/slack_correlation_1_4.rst). The core_clk
+skew over the registers fell from 77.3 ps in 1.2.1 and 1.3 to 54.1 ps, and
+the setup before the tree's repair read -28.8 ps against -61.2 ps in 1.3
+and -86.9 ps in release 1.2, whose layout 1.2.1 keeps (their tree stage
+logs). Two branches that lay within
+the step's 12 ps band on the placement estimate set the rest: lane 3's
+partial product branch at 311.9 ps and lane 1's control branch at 362.3 ps,
+register means at SS on the final parasitics.
+
+.. list-table:: What the chip sees of the compact slot
+   :header-rows: 1
+
+   * - Item
+     - Releases 1.2.1 and 1.3
+     - Compact slot
+   * - Outline
+     - 171.504 x 131.760 um
+     - 162.000 x 125.280 um, origin at the lower left as before
+   * - West and east pins, M4
+     - over 125.4 um of the edge
+     - the same order over 118.96 um (``gram_tdata[31]`` at y 96.156 um, ``gram_tdata[64]`` at 29.148 um)
+   * - North pins, M5
+     - centred at x 85.740 um (``core_clk``)
+     - the same order and pitch centred at x 80.988 um
+   * - Supply straps, M9
+     - 15 VDD and 16 VSS at a 10.8 um pitch
+     - 14 VDD and 15 VSS at the same pitch and offset
+   * - core_clk, port delays, uncertainty, OCV
+     - 909 ps (1.3: 833 ps)
+     - 909 ps, release 1.2.1's budgets
+   * - core_clk insertion at the registers, SS (Liberty ``min_clock_tree_path``, ``max_clock_tree_path``)
+     - 226.1 and 312.5 ps (release 1.1), 230.0 and 324.3 ps (1.3)
+     - 238.3 and 308.8 ps; TT 180.1 and 232.8 ps; FF 147.7 and 189.5 ps
+   * - Mean core_clk arrival, SS
+     - 305.5 ps (1.2.1), 312.2 ps (1.3)
+     - 302.9 ps
+   * - Workload power at TT
+     - 53.38 mW (1.2.1), 59.96 mW (1.3)
+     - 53.39 mW
+   * - The slot's own static IR drop
+     - VDD 1.02%, VSS 1.00% (1.2.1)
+     - VDD 1.13%, VSS 1.16%, so the top keeps 1.84% of the 3%
+   * - Views
+     - ``mmse_slot.lef``, ``mmse_slot_SS.lib`` and the rest
+     - ``mmse_slot_compact.lef``, ``mmse_slot_compact_SS.lib`` and the rest, cell ``mmse_slot``
+   * - Ports, pin order, function, register map, layers
+     - as above
+     - unchanged
+
+The worst drop sits at a bank, as in 1.2.1 (VSS at bank 1, VDD at bank 0,
+where 1.2.1 had VDD at bank 2), on a mesh with one strap fewer of each
+supply and the same bank power of 4 mW each.
+
 Views
 -----
 
-``make views`` writes the hand-off views to ``final/views`` of the build
-folder (``build/mmse_slot/final/views`` by default):
+``make views`` writes the hand-off views to ``final/views`` of the level's
+build folder (``build/mmse_slot_compact/final/views`` by default). Each file
+carries the level's name (``mmse_slot_compact`` below; releases up to 1.3
+wrote ``mmse_slot``), and the cell in every view is ``mmse_slot``:
 
 .. list-table::
    :header-rows: 1
 
    * - File
      - Contents
-   * - ``mmse_slot.gds``
+   * - ``mmse_slot_compact.gds``
      - layout, with pin labels on datatype 2 and pin shapes on datatype 251 of each metal
-   * - ``mmse_slot.lef``
+   * - ``mmse_slot_compact.lef``
      - abstract: outline, pins, M1 to M9 obstructions
-   * - ``mmse_slot_SS.lib``, ``mmse_slot_TT.lib`` (from release 1.3), ``mmse_slot_FF.lib``
+   * - ``mmse_slot_compact_SS.lib``, ``mmse_slot_compact_TT.lib``, ``mmse_slot_compact_FF.lib``
      - timing models of mode func, each written with one corner loaded and without port drivers
-   * - ``mmse_slot.v``, ``mmse_slot.spef``
+   * - ``mmse_slot_compact.v``, ``mmse_slot_compact.spef``
      - final netlist and its parasitics
-   * - ``mmse_slot_func.sdc``, ``mmse_slot_shift.sdc``
+   * - ``mmse_slot_compact_func.sdc``, ``mmse_slot_compact_shift.sdc``
      - constraints of each mode as the block's sign-off reads them
-   * - ``mmse_slot_pins.txt``
+   * - ``mmse_slot_compact_pins.txt``
      - pin order
 
 They are built, not committed. A clean ``make views`` of a release commit

@@ -28,9 +28,10 @@ Checks
        must have its SE tied low and is left out of the scan_en count.
        Spare cells are left out of both utilizations (and shown beside
        them), of the chains and of the SE count, and must be isolated.
-     - 56% +/- 1.5 at the floorplan, at most 70% placed, 1.3:1, no spare
-       on a chain
-     - ``FLOORPLAN_ODB``, ``PLACED_ODB``
+     - the level's starting utilization +/- 1.5 at the floorplan (62% for
+       the compact slot, 56% for the slot's outline), at most 70% placed,
+       1.3:1 +/- 0.02, no spare on a chain
+     - ``FLOORPLAN_ODB``, ``PLACED_ODB``, ``START_UTILIZATION_PCT``
    * - ``scripts/check_vt.tcl``
      - SLVT cells as a share of the placed standard cells. Fill, decap, tap
        and endcap cells are left out of the binding count, as are the banks.
@@ -80,7 +81,8 @@ Checks
        latency that they carry, against the block's own timing at SS and FF
        (``scripts/check_views.tcl`` on the final database).
      - exact match of names and shapes, timing within 2 ps
-     - the build folder after ``make views``
+     - the build folder after ``make views``, and ``--name``, the level's
+       name that the view files carry
    * - ``scripts/scan_shift.sh``
      - Traces each chain from ``scan_in[k]`` to ``scan_out[k]`` through
        buffers and inverters, with its length and inversion, then shifts a
@@ -162,8 +164,8 @@ feeds it.
 Runs
 ----
 
-``make signoff`` runs them all on the final database of the 1.2 GHz grade
-after the signoff command itself: the floorplan, Vt and gating checks,
+``make signoff`` runs them all on the final database of the level, the
+compact slot by default, after the signoff command itself: the floorplan, Vt and gating checks,
 ``report_critical.tcl`` and ``check_clock_tree.tcl`` in func and shift at SS
 and FF with the final SPEF, ``report_bank_paths.tcl`` in func at SS and FF, the
 views reading with the SS, TT and FF views, the scan shift on the final
@@ -174,7 +176,8 @@ with the list of used spares, the four-state simulation of the base RTL and of
 the patched RTL, and the base-layer comparison on a rebuilt base with one
 filler moved by one site (``scripts/move_one_filler.tcl``), which must fail.
 The rebuilt base itself must give the digest of release 1.2 before the change
-runs on it.
+runs on it. ``make signoff_1_3`` runs release 1.3's own set, from the make of
+its commit f648889, on the grade's final database built by that make.
 Each is counted as passed or failed, and the target fails if any of them
 does. ``make check`` runs the floorplan, Vt and gating checks on the placed
 database.

@@ -81,3 +81,81 @@ Release 1.3, SS, final parasitics (run ``release_1_3``):
 Each lane's operand branch comes 8 to 15 ps after its partial product
 branch, which the paths from the operand registers into the partial
 products (the worst group at placement in the grade) pay in setup.
+
+Fix in the compact slot
+-----------------------
+
+After the builder, each core_clk gate on the top tree whose registers'
+mean arrival at SS lies more than 12 ps from the median of all core_clk
+registers moves its CLK pin to the top tree net within 60 um whose arrival
+makes up the difference (``flow/scripts/cts.tcl``, clock gate branches to
+the median). A gate below another gate keeps its clock, and so does a gate
+that is the only load of its net. A move that leaves over 40 ps of slew at
+the gate, or gains less than 5 ps, is undone. The trials ran on the
+placement of run ``c1``, with the register arrivals at SS on the placement
+estimate after all tree steps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Tree
+     - Register arrivals
+     - Setup, hold before repair
+   * - ``c1``
+     - no gate step
+     - 319.9 to 386.6 ps (66.7 ps)
+     - -28.8 ps, -61.9 ps
+   * - ``c1b``
+     - gates to the median, every gate
+     - 332.4 to 388.4 ps (56.0 ps)
+     - -29.3 ps, -49.3 ps; the repair then crashed
+   * - ``c1c``
+     - gates to the upper quartile, late gates within 30 um only
+     - 336.8 to 408.8 ps (72.0 ps)
+     - not run to the repair
+   * - ``c1d``, ``release_1_4``
+     - gates to the median, gates on the top tree that share their net
+     - 332.4 to 388.4 ps (56.0 ps)
+     - -28.8 ps, -47.3 ps
+
+Trial ``c1b`` also moved gates that sit below another gate off their upper
+gate's clock, and removed the buffers that its moves left without a load,
+after which the repair stopped with a segmentation fault. The committed step
+leaves both alone. In ``c1c`` the raised target left the ungated registers'
+step unable to follow, and the span grew.
+
+Result
+------
+
+Sign-off's ``clocks`` on the release builds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - core_clk skew
+     - Mean arrival, SS
+     - Setup before the tree's repair
+   * - 1.2 and 1.2.1 (run ``release_1_2_1``)
+     - 77.3 ps
+     - 305.5 ps
+     - -86.9 ps (release 1.2's tree stage)
+   * - 1.3 (run ``release_1_3``)
+     - 77.3 ps
+     - 312.2 ps
+     - -61.2 ps
+   * - 1.4 (run ``release_1_4``)
+     - 54.1 ps
+     - 302.9 ps
+     - -28.8 ps
+
+By branch at SS on the compact's final parasitics, ``check_clock_tree.tcl``
+reads 193 gate groups with group means from 311.9 ps (lane 3's partial
+products, 224 registers) to 362.3 ps (lane 1's control, 18 registers), and
+at most 40.4 ps inside one group (the ingest buffer 3, whose port registers
+the tree's port step moves). Both end branches lay within the step's 12 ps
+band on the placement estimate and were left where the builder put them, so
+the routed tree misses the 50 ps aimed at by 4.1 ps. A band of 8 ps, or a
+second pass of the step on the global route's parasitics, is what would be
+tried next.

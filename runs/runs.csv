@@ -89,3 +89,13 @@ c1_cts,794405d,cts,11.7,0.0,11.0,,,11315.9,85591,tree without the gate branch st
 c1_global_route,794405d,global_route,-4.5,-9.2,15.0,0,,11341.2,85896,no overflow after 10 extra iterations (1.3: 12); usage M2 54.5% M3 39.6% M4 26.4% total 24.3%; estimated congestion (RUDY) highest in the four lane regions and the reduction tree at the centre, bins up to 105%, tiles of 16 x 12.5 um at 41 to 68% (doc/images/congestion_compact.png); no density change asked for
 c1b_cts,794405d,cts,,,,,,,,c1's placement with a clock gate step to the median (12 ps, 60 um, 4 threads): registers 319.9 to 412.9 ps before the step; 86 gates moved; 332.4 to 388.4 ps after the ungated moves (56.0 ps against c1's 66.7); setup -29.3 ps and hold -49.3 ps before repair; the step also moved gates that sit below another gate, off their upper gate's clock, and a buffer-removal pass left the repair to crash (segmentation fault); step rewritten
 c1c_cts,794405d,cts,,,,,,,,c1's placement with the gate step aimed at the upper quartile (late gates within 30 um only): 104 gates moved; registers 336.8 to 408.8 ps after the ungated moves (72.0 ps), worse than c1b since the ungated step could not follow the raised median; dropped
+c1d_cts,45ed57b,cts,11.9,0.0,12.8,,,,,c1's placement with the gate step to the median as committed (6 threads): 58 gates moved, none below another gate and none the only load of its net; registers 332.4 to 388.4 ps after the ungated moves (56.0 ps against c1's 66.7); setup -28.8 ps and hold -47.3 ps before repair (c1: -28.8 and -61.9); after repair setup +11.9 ps, hold +12.8 ps; 2926 hold buffers (c1: 2903); SLVT 8.7%
+rebuild_1_3,f648889,final,10.6,0.0,10.2,0,,12010.6,93994,release 1.3 built by the make of its commit f648889 (make release_1_3 at 45ed57b) at 12 threads on the rebuilt base in a folder of its own: 105 min beside other runs; final netlist and DEF equal byte for byte to those of run release_1_3; shift +619.6 hold +15.9
+signoff_1_3_head,45ed57b,signoff,10.6,,10.2,0,0,12010.6,93994,make signoff_1_3 on the build of run rebuild_1_3: signoff run signoff/mmse_slot_1g2.toml at the head with the head's constraints at 833 ps: SIGNOFF PASS 30 checks with lock and record; frozen 0 changes against the rebuilt 1.2; power 59.96 mW; then the 8 own checks of f648889 passed (9 of 9 in all); 50 min beside other runs
+signoff_1_2_1_head14,0b0eb00,signoff,8.5,,9.8,0,0,11361.7,85811,make signoff_1_2_1 from a clean clone of 0b0eb00 on the base and change builds of the release clone (nothing rebuilt): signoff run signoff/mmse_slot.toml SIGNOFF PASS 30 checks with lock and record; power 53.376 mW; base_digest_fault and the 8 own checks of ec9e3c2 passed (10 of 10); 41 min beside other runs
+release_1_4_place,45ed57b,place,3.8,0.0,,,,,80846,release build of the compact at 12 threads from an empty build folder: global placement as in c1 (density 0.69 raised to 0.745 and 0.712; 3910 buffers kept); 4266 cells to SLVT under 25 ps (5.3%)
+release_1_4_cts,45ed57b,cts,11.9,0.0,12.8,,,,,as c1d: 58 gates moved; registers 332.4 to 388.4 ps at the placement estimate; -28.8 ps setup and -47.3 ps hold before repair; 2896 more cells to SLVT; 2926 hold buffers
+release_1_4_global_route,45ed57b,global_route,-1.5,-3.2,15.0,0,,,,no overflow; repair added 120 buffers and 185 hold buffers
+release_1_4_detail,45ed57b,detail_route,17.7,0.0,11.0,0,0,11342.8,85912,68 min detailed route, 0 violations after the sixth pass; the ECO stage found nothing to fix; shift setup +629.5 hold +15.2 (flow's final report)
+release_1_4,45ed57b,signoff,17.7,,11.0,0,0,11342.8,85912,make signoff on the release build: signoff run --record SIGNOFF PASS 29 checks; frozen 0 changes to ports and pin order against the rebuilt 1.2; power 53.39 mW; IR 1.16%; clock skew 54.1 ps; port skew 17.0 ps; clock slew 46.7 ps; SLVT 8.61%; gating 98.93%; utilization 62.1% / 66.7%; own checks 8 of 8 (9 of 9 with the sign-off run); make signoff 149 min
+signoff_release_1_4_release,3a46451,signoff,17.7,,11.0,0,0,11342.8,85912,signoff run signoff/mmse_slot_compact.toml --release on the release_1_4 build from a clean clone of 3a46451: SIGNOFF PASS 30 checks with the record; 18.5 min beside other runs
