@@ -26,33 +26,40 @@ them. doc/images/routed_1g2.png is that of the 1.2 GHz grade (run
 
 ## State
 
-**Release 1.4, the compact slot, is commit 3a46451, and it is signed off.** It
-is level `mmse_slot_compact` (`signoff/mmse_slot_compact.toml`): the
+**Release 1.4, the compact slot, is commit 3a46451, and it is signed off.**
+It is level `mmse_slot_compact` (`signoff/mmse_slot_compact.toml`): the
 function of releases 1.2.1 and 1.3 (STATUS.IDLE, ID 0x4D4D5302, the IDLE
 flops in the chains) at 909 ps in a die of 162.000 x 125.280 um, 20,295 um²
 against the 22,597 um² of the slot. It is a new implementation with its own
 views, not a drop-in: sign-off's `frozen` check holds its ports and pin
-order to release 1.2 rebuilt from its commit, and its outline, pin
-positions and supply straps are its own. The release build (run
-`release_1_4`, runs/release_1_4.rst) ran `make signoff NUM_CORES=12
-SIGNOFF_FLAGS=--record` at commit 45ed57b with an empty build folder for
-the level: `signoff run --record` gave SIGNOFF PASS with 29 checks, sign-off's `frozen` found 0 changes to the ports and pin order, and the eight own checks passed. Its runs/signoff.csv is commit 3a46451, and `signoff run --release` on the same build from a clean clone of 3a46451 gave SIGNOFF PASS with 30 checks, the record among them. `signoff/pending` is empty. Every figure below for 1.4 comes from that build
-and those runs.
+order to release 1.2 rebuilt from its commit, and its outline, pin positions
+and supply straps are its own. The release build (run `release_1_4`,
+runs/release_1_4.rst) ran `make signoff NUM_CORES=12 SIGNOFF_FLAGS=--record`
+at commit 45ed57b with an empty build folder for the level: `signoff run
+--record` gave SIGNOFF PASS with 29 checks, sign-off's `frozen` found 0
+changes to the ports and pin order, and the eight own checks passed. Its
+runs/signoff.csv is commit 3a46451, and `signoff run --release` on the same
+build from a clean clone of 3a46451 gave SIGNOFF PASS with 30 checks, the
+record among them. `signoff/pending` is empty. Every figure below for 1.4
+comes from that build and those runs.
 
-Releases 1.3 and 1.2.1 are signed off again at this head on the same
-rebuilt release 1.2. `make signoff_1_3` built release 1.3 by the make of
-its commit f648889, with a final netlist and DEF equal byte for byte to
-those of its release build, and `signoff/mmse_slot_1g2.toml` here gave
-SIGNOFF PASS with 30 checks and the own checks of f648889 passed (runs
-`rebuild_1_3`, `signoff_1_3_head`). `make signoff_1_2_1` gave SIGNOFF PASS
-with 30 checks and its ten checks passed (run `signoff_1_2_1_head14`). The
-narratives of every release are in the release history (doc/release_history.rst).
+Releases 1.3 and 1.2.1 are signed off again here, on the same rebuilt
+release 1.2. At commit 45ed57b, `make signoff_1_3` built release 1.3 by the
+make of its commit f648889, with a final netlist and DEF equal byte for
+byte to those of its release build, and `signoff/mmse_slot_1g2.toml` gave
+SIGNOFF PASS with 30 checks, the lock and the record among them, and the
+eight own checks of f648889 passed (runs `rebuild_1_3`,
+`signoff_1_3_head`). At commit 0b0eb00, whose make first runs these checks
+through one tally, `make signoff_1_2_1` gave SIGNOFF PASS with 30 checks
+and its ten checks passed (run `signoff_1_2_1_head14`). The commits since
+change documents and the compact's rows of the record only. The narratives
+of every release are in the release history (doc/release_history.rst).
 
 | Release | Commit | Level | core_clk | Build run | Verdict |
 |---|---|---|---|---|---|
 | 1.4, compact slot | 3a46451 | `mmse_slot_compact` | 909 ps | `release_1_4` | SIGNOFF PASS, 30 checks with `--release` |
-| 1.3, 1.2 GHz grade | f648889 | `mmse_slot_1g2` | 833 ps | `release_1_3` | SIGNOFF PASS, 30 checks with `--release`; again at this head (`signoff_1_3_head`) |
-| 1.2.1, STATUS.IDLE in metal | ec9e3c2 | `mmse_slot` | 909 ps | `release_1_2_1` | SIGNOFF PASS, 30 checks with `--release`; again at this head (`signoff_1_2_1_head14`) |
+| 1.3, 1.2 GHz grade | f648889 | `mmse_slot_1g2` | 833 ps | `release_1_3` | SIGNOFF PASS, 30 checks with `--release`; again at 45ed57b (`signoff_1_3_head`) |
+| 1.2.1, STATUS.IDLE in metal | ec9e3c2 | `mmse_slot` | 909 ps | `release_1_2_1` | SIGNOFF PASS, 30 checks with `--release`; again at 0b0eb00 (`signoff_1_2_1_head14`) |
 | 1.2, spare cells | 4c3fb00 | `mmse_slot` | 909 ps | `release_1_2` | SIGNOFF PASS, 29 checks with `--release` |
 | 1.1, workload power | ff18b3e | `mmse_slot` | 909 ps | `release_1_1` | SIGNOFF PASS, 29 checks with `--release` |
 | 1.0 | a9dbd75 | `mmse_slot` | 909 ps | `release` | SIGNOFF PASS, 29 checks with `--release` |
@@ -152,7 +159,7 @@ compact's configuration, the unit benches and the four-state simulation,
 the compact's flow through placement, `signoff run --early` on the placed
 database, the floorplan, clock gating and Vt checks, and sign-off's early
 check of the grade's configuration on the synthesized netlist, which is the
-same at every level (22 minutes on commit 45ed57b beside other runs). `make
+same at every level (18 minutes on commit 2f93532). `make
 base` builds release 1.2 from its commit 4c3fb00 in `build/mmse_slot_1_2`
 (112 minutes at 12 threads, up to 28 GB), the start of the interface
 proofs and the base of release 1.2.1. `make release_1_3` unpacks commit
