@@ -15,6 +15,7 @@
     "rtl/mmse_bank_ctrl.v",
     "rtl/mmse_stream_out.v",
     "rtl/mmse_event_count.v",
+    "rtl/mmse_count_clear.v",
     "rtl/mmse_apb_regs.v",
     "rtl/mmse_slot.v"
   ],
@@ -34,14 +35,14 @@
     "plusargs": [
       "+test=workload",
       "+test=counts",
-      "+test=frames",
+      "+test=frames +then=backlog",
       "+test=starvation +then=idle",
       "+test=backpressure +seed=1",
       "+test=backpressure +seed=2",
       "+test=apb",
       "+test=reset_alone +seed=3",
       "+test=reset_alone +seed=4",
-      "+test=reset_length +seed=5",
+      "+test=reset_length +seed=5 +then=reset_order",
       "+test=reset_length +seed=6",
       "+test=reset_counts +then=idle_reset"
     ]

@@ -40,9 +40,11 @@ module mmse_slot #(
 
   // resets and crossings
   wire core_reset;
+  wire apb_reset_sync;
   wire apb_reset;
   wire core_reset_notice;
-  wire apb_reset_notice;
+  wire count_clear_request;
+  wire count_clear_notice;
   wire ctrl_enable_apb;
   wire ctrl_enable;
 
@@ -55,7 +57,7 @@ module mmse_slot #(
   mmse_reset_sync u_apb_reset_sync (
     .clk(apb_clk),
     .rst_n(apb_rst_n),
-    .reset(apb_reset)
+    .reset(apb_reset_sync)
   );
 
   mmse_sync u_core_reset_notice_sync (
@@ -64,10 +66,20 @@ module mmse_slot #(
     .q(core_reset_notice)
   );
 
-  mmse_sync u_apb_reset_notice_sync (
+  // the counts' clear request of a reset of both domains, and the APB
+  // domain's reset, held over the clear
+  mmse_count_clear u_count_clear (
+    .clk(apb_clk),
+    .reset_in(apb_reset_sync),
+    .core_reset_notice(core_reset_notice),
+    .request(count_clear_request),
+    .reset(apb_reset)
+  );
+
+  mmse_sync u_count_clear_sync (
     .clk(core_clk),
-    .d(apb_reset),
-    .q(apb_reset_notice)
+    .d(count_clear_request),
+    .q(count_clear_notice)
   );
 
   mmse_sync u_enable_sync (
@@ -75,6 +87,12 @@ module mmse_slot #(
     .d(ctrl_enable_apb),
     .q(ctrl_enable)
   );
+
+  // a frame start waits while a status count has 128 or more steps queued
+  wire       retired_backlog;
+  wire       framing_backlog;
+  wire       saturation_backlog;
+  wire       count_hold = retired_backlog | framing_backlog | saturation_backlog;
 
   // gram stream, slot ring and banks
   wire         stall;
@@ -101,6 +119,7 @@ module mmse_slot #(
     .reset(core_reset),
     .scan_en(scan_en),
     .ctrl_enable(ctrl_enable),
+    .count_hold(count_hold),
     .gram_tvalid(gram_tvalid),
     .gram_tready(gram_tready),
     .gram_tdata(gram_tdata),
@@ -446,7 +465,7 @@ module mmse_slot #(
   );
 
   // event counts, cleared only in a reset of both domains
-  wire       reset_counts = core_reset & apb_reset_notice;
+  wire       reset_counts = core_reset & count_clear_notice;
   wire [7:0] retired_gray;
   wire [7:0] framing_gray;
   wire [7:0] saturation_gray;
@@ -456,7 +475,8 @@ module mmse_slot #(
     .reset_counts(reset_counts),
     .scan_en(scan_en),
     .event_pulse(event_retire),
-    .count_gray(retired_gray)
+    .count_gray(retired_gray),
+    .backlog_high(retired_backlog)
   );
 
   mmse_event_count u_framing_count (
@@ -464,7 +484,8 @@ module mmse_slot #(
     .reset_counts(reset_counts),
     .scan_en(scan_en),
     .event_pulse(event_framing),
-    .count_gray(framing_gray)
+    .count_gray(framing_gray),
+    .backlog_high(framing_backlog)
   );
 
   mmse_event_count u_saturation_count (
@@ -472,7 +493,8 @@ module mmse_slot #(
     .reset_counts(reset_counts),
     .scan_en(scan_en),
     .event_pulse(event_saturation),
-    .count_gray(saturation_gray)
+    .count_gray(saturation_gray),
+    .backlog_high(saturation_backlog)
   );
 
   // registers

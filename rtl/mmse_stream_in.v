@@ -3,6 +3,7 @@ module mmse_stream_in (
   input          reset,
   input          scan_en,
   input          ctrl_enable,
+  input          count_hold,
   input          gram_tvalid,
   output         gram_tready,
   input  [127:0] gram_tdata,
@@ -110,11 +111,15 @@ module mmse_stream_in (
 
   wire [1:0] skid_count_next = skid_count + {1'b0, accept} - {1'b0, move};
 
-  // ready leaves reset at ENABLE, so that a beat can be taken in the first
-  // cycle after reset
+  // A frame starts with ENABLE set, a free slot and no count holding it
+  // back (128 or more steps queued in a status count). Ready leaves reset on
+  // the same terms, so that a beat can be taken in the first cycle after
+  // reset.
+  wire start_allowed = enable & ~count_hold;
+
   always @(posedge clk) begin
     if (reset) begin
-      ready <= enable;
+      ready <= start_allowed;
       port_at_start <= 1'b1;
       fill_slot <= 2'd0;
       release_slot <= 2'd0;
@@ -126,7 +131,7 @@ module mmse_stream_in (
       discarding <= 1'b0;
       frame_slot <= 2'd0;
     end else begin
-      ready <= (skid_count_next != 2'd2) & (~port_at_start_next | (enable & ~slot_used_next[fill_slot_next]));
+      ready <= (skid_count_next != 2'd2) & (~port_at_start_next | (start_allowed & ~slot_used_next[fill_slot_next]));
       port_at_start <= port_at_start_next;
       fill_slot <= fill_slot_next;
       release_slot <= release_slot_next;

@@ -23,8 +23,10 @@ runs=(
   "io_stream_out|mmse_stream_out.v|+seed=1"
   "io_stream_out_wait|mmse_stream_out.v|+seed=4 +wait_valid=1"
   "io_event_count|mmse_event_count.v|+seed=1"
+  "io_count_clear|mmse_count_clear.v|+seed=1"
   "io_apb_regs|mmse_apb_regs.v|+seed=1"
-  "io_counts|mmse_event_count.v mmse_apb_regs.v|+seed=1"
+  "io_counts|mmse_event_count.v mmse_count_clear.v mmse_apb_regs.v|+seed=1"
+  "io_counts_833|mmse_event_count.v mmse_count_clear.v mmse_apb_regs.v|+seed=2 +core_ps=833"
 )
 
 passed=0
@@ -41,6 +43,7 @@ for run in "${runs[@]}"; do
     io_bank_ctrl_stall) bench=io_bank_ctrl ;;
     io_stream_in_pressure) bench=io_stream_in ;;
     io_stream_out_wait) bench=io_stream_out ;;
+    io_counts_833) bench=io_counts ;;
   esac
   if [ $# -gt 0 ] && ! [[ " $* " == *" $bench "* ]]; then
     continue

@@ -52,8 +52,13 @@ reason = "Gray counts that step at most once in 32 core_clk cycles, so a sample 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core_reset_sync.reset", "u_apb_reset_sync.reset"]
-reason = "each domain's synchronized reset is a level that the other domain reads as a reset notice"
+from = ["u_core_reset_sync.reset"]
+reason = "the core's synchronized reset, a level that the APB side reads as the core reset notice"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_count_clear.request_reg"]
+reason = "the counts' clear request of a reset of both domains, an apb_clk level that the core reads while in reset"
 
 [[crossing]]
 scheme = "synchroniser"

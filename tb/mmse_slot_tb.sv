@@ -424,8 +424,28 @@ module mmse_slot_tb;
   int apb_high_run = 0;
   int apb_last_low_run = 0;
   logic apb_in_reset = 1'b0;
+  logic apb_maybe_reset = 1'b0;
+  logic apb_maybe_first = 1'b0;
   logic apb_judged = 1'b0;
   int both_resets = 0;
+
+  // possible ends of the APB reset, in apb_clk edges after apb_rst_n rises
+  int apb_end_first = 2;
+  int apb_end_last = 2;
+  logic apb_end_seen = 1'b0;
+
+  // pins low together, both low from power-up
+  logic pins_together = 1'b1;
+  realtime together_since = 0.0;
+  logic together_in_apb_reset = 1'b1;
+  logic apb_pin_before = 1'b0;
+
+  // outcome of a short overlap of the pins
+  logic clear_open = 1'b0;
+  int open_ended [0:2] = '{0, 0, 0};
+  int open_delivered [0:2] = '{0, 0, 0};
+  int open_raw [0:2] = '{-1, -1, -1};
+  realtime open_time = 0.0;
 
   // register and count models
   logic enable_model = 1'b1;
@@ -598,6 +618,14 @@ module mmse_slot_tb;
       delivered_count[SAT]++;
   endfunction
 
+  // frames ended less shown steps bound each count's queue from above, and 128 queued steps hold a frame start
+  function automatic logic counts_may_hold();
+    for (int count = 0; count < 3; count++)
+      if (ended_count[count] - last_count[count] >= 128)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
   function automatic void lose_isolation();
     expect_t entry;
     for (int index = 0; index < expect_queue.size(); index++) begin
@@ -656,7 +684,7 @@ module mmse_slot_tb;
       sol_beat = 0;
     end else if (core_judged) begin
       if (core_rst_n && core_high_run == 3 && core_last_low_run >= 3 && enable_model
-          && $realtime - enable_one_since > 8.0 * core_period_ns && !gram_tready)
+          && $realtime - enable_one_since > 8.0 * core_period_ns && !counts_may_hold() && !gram_tready)
         fail("gram_tready is low in the first cycle after the core reset ended");
 
       // solution stream holds while stalled
@@ -710,6 +738,71 @@ module mmse_slot_tb;
     drop_possible = 1'b0;
   endfunction
 
+  // a second short overlap before any read keeps the first snapshot, which
+  // allows the larger count from 0
+  function automatic void open_clear();
+    if (clear_open)
+      return;
+    clear_open = 1'b1;
+    open_time = $realtime;
+    for (int count = 0; count < 3; count++) begin
+      open_ended[count] = ended_count[count];
+      open_delivered[count] = delivered_count[count];
+      open_raw[count] = -1;
+    end
+  endfunction
+
+  function automatic void take_clear();
+    for (int count = 0; count < 3; count++) begin
+      ended_count[count] = ended_count[count] - open_ended[count];
+      delivered_count[count] = delivered_count[count] > open_delivered[count] ? delivered_count[count] - open_delivered[count] : 0;
+      last_count[count] = 0;
+      must_set[count] = 1'b0;
+      anchor_time[count] = open_time;
+      anchor_count[count] = 0;
+    end
+    clear_open = 1'b0;
+  endfunction
+
+  // pins low together for 8 apb_clk cycles clear the counts and a shorter
+  // overlap may, and either can hold the APB reset up to the eighth edge
+  always @(core_rst_n or apb_rst_n) begin : reset_overlap
+    realtime together;
+    logic long_enough;
+    if (apb_pin_before && !apb_rst_n)
+      together_in_apb_reset = 1'b0;
+
+    if (!core_rst_n && !apb_rst_n && !pins_together) begin
+      pins_together = 1'b1;
+      together_since = $realtime;
+    end else if ((core_rst_n || apb_rst_n) && pins_together) begin
+      pins_together = 1'b0;
+      together = $realtime - together_since;
+      long_enough = together >= 8.0 * apb_period_ns;
+      if (together > 0.0005) begin
+        together_in_apb_reset = 1'b1;
+        if (long_enough) begin
+          both_resets++;
+          clear_open = 1'b0;
+          rebase_counts();
+        end else begin
+          open_clear();
+        end
+        apb_end_first = apb_rst_n && long_enough ? 8 : 2;
+        apb_end_last = 8;
+      end
+    end
+
+    if (!apb_pin_before && apb_rst_n) begin
+      if (!together_in_apb_reset) begin
+        apb_end_first = 2;
+        apb_end_last = 2;
+      end
+      apb_end_seen = 1'b0;
+    end
+    apb_pin_before = apb_rst_n;
+  end
+
   function automatic string count_name(input int count);
     case (count)
       RETIRE: return "RETIRED";
@@ -721,6 +814,31 @@ module mmse_slot_tb;
   function automatic void check_count(input int count, input logic [7:0] raw);
     int seen;
     int steps;
+    logic kept;
+    logic cleared;
+
+    // after a short overlap of the pins, the first read that fits only one outcome decides it for all three counts
+    if (clear_open) begin
+      kept = last_count[count] + ((int'(raw) - last_count[count]) & 255) <= ended_count[count];
+      cleared = int'(raw) <= ended_count[count] - open_ended[count];
+      if (kept && cleared) begin
+        open_raw[count] = int'(raw);
+        last_read_setup[count] = apb_setup_time;
+        return;
+      end
+      if (!kept && !cleared) begin
+        fail($sformatf("%s reads %0d after the reset pins were low together for less than 8 apb_clk cycles, neither kept from %0d nor counted again from 0",
+                       count_name(count), raw, last_count[count] & 255));
+        clear_open = 1'b0;
+        last_read_setup[count] = apb_setup_time;
+        return;
+      end
+      if (cleared)
+        take_clear();
+      else
+        clear_open = 1'b0;
+    end
+
     seen = last_count[count] + ((int'(raw) - last_count[count]) & 255);
     if (seen > ended_count[count]) begin
       fail($sformatf("%s reads %0d after %0d, but only %0d events can have happened", count_name(count), raw,
@@ -925,20 +1043,30 @@ module mmse_slot_tb;
       if (apb_high_run < 1000000000)
         apb_high_run++;
     end
-    apb_in_reset = (!apb_rst_n && apb_low_run >= 3) || (apb_rst_n && apb_high_run <= 2 && apb_last_low_run >= 2);
+    apb_in_reset = (!apb_rst_n && apb_low_run >= 3) || (apb_rst_n && apb_high_run <= apb_end_first && apb_last_low_run >= 2);
     if (apb_in_reset)
       apb_judged = 1'b1;
+
+    // where the end is not fixed, a completing transfer shows that the reset is over
+    apb_maybe_first = apb_rst_n && apb_last_low_run >= 2 && apb_end_last > apb_end_first
+                      && apb_high_run > apb_end_first && apb_high_run <= apb_end_last + 1;
+    if (apb_maybe_first && apb_pready)
+      apb_end_seen = 1'b1;
+    apb_maybe_first = apb_maybe_first && !apb_end_seen;
+    apb_maybe_reset = apb_maybe_first && apb_high_run <= apb_end_last;
 
     if (apb_psel && !apb_penable) begin
       apb_setup_time = $realtime;
       apb_access_cycles = 0;
     end
 
-    if (apb_judged && apb_in_reset) begin
+    if (apb_judged && (apb_in_reset || apb_maybe_reset)) begin
       if (apb_pready)
         fail("apb_pready is high in a cycle that the APB reset covers");
-      if (apb_irq)
+      if (apb_irq && apb_in_reset)
         fail("apb_irq is high in a cycle that the APB reset covers");
+      else if (apb_irq)
+        fail("apb_irq is high within eight apb_clk cycles of an APB reset, before IRQ_ENABLE can have been written");
       scratch_model = 32'h0;
       irq_enable_model = 3'b0;
       if (!enable_model)
@@ -949,16 +1077,11 @@ module mmse_slot_tb;
         must_set[count] = 1'b0;
         quiet[count] = last_count[count] == ended_count[count] && !drop_possible;
       end
-      if (core_logic_reset) begin
-        if (apb_low_run == 3)
-          both_resets++;
-        rebase_counts();
-      end
       irq_must_high = 1'b0;
       irq_high_pending = 1'b0;
       irq_clear_time = $realtime;
       irq_low_stable = 0;
-      apb_access_cycles = 0;
+      apb_access_cycles = apb_maybe_reset && apb_psel && apb_penable ? 1 : 0;
       for (int count = 0; count < 3; count++)
         clear_watch[count] = 1'b0;
     end else if (apb_judged) begin
@@ -969,7 +1092,9 @@ module mmse_slot_tb;
 
       if (apb_psel && apb_penable) begin
         apb_access_cycles++;
-        if (apb_pready != (apb_access_cycles == 2))
+        if (apb_maybe_first && !apb_pready)
+          apb_access_cycles = 1;
+        else if (apb_pready != (apb_access_cycles == 2))
           fail($sformatf("apb_pready is %0d in access cycle %0d; the transfer takes exactly one wait state", apb_pready, apb_access_cycles));
         if (apb_pready)
           complete_access();
@@ -998,6 +1123,7 @@ module mmse_slot_tb;
   int apb_served = 0;
   logic [32:0] apb_results [0:63];
   realtime apb_free_time = -1.0;
+  realtime apb_done_time = -1.0;
 
   initial begin : apb_master
     request_t request;
@@ -1026,6 +1152,7 @@ module mmse_slot_tb;
       if (!apb_pready)
         fail($sformatf("APB access to %03h did not complete in 4000 cycles", request.address));
       apb_results[apb_served % 64] = {apb_pslverr, apb_prdata};
+      apb_done_time = $realtime;
       #1.0;
       apb_psel = 1'b0;
       apb_penable = 1'b0;
@@ -1106,7 +1233,30 @@ module mmse_slot_tb;
   endfunction
 
 
+  // reads that fit both outcomes of a short overlap settle it once every count has reached one of them
   function automatic logic counts_reached();
+    logic kept;
+    logic cleared;
+    if (clear_open) begin
+      kept = 1'b1;
+      cleared = 1'b1;
+      for (int count = 0; count < 3; count++) begin
+        if (open_raw[count] < 0)
+          return 1'b0;
+        kept = kept && open_raw[count] == (ended_count[count] & 255);
+        cleared = cleared && open_raw[count] == ((ended_count[count] - open_ended[count]) & 255);
+      end
+      if (cleared) begin
+        take_clear();
+        for (int count = 0; count < 3; count++)
+          last_count[count] = open_raw[count];
+      end else if (kept) begin
+        clear_open = 1'b0;
+        for (int count = 0; count < 3; count++)
+          last_count[count] = ended_count[count];
+      end
+      return kept || cleared;
+    end
     for (int count = 0; count < 3; count++)
       if (last_count[count] != ended_count[count])
         return 1'b0;
@@ -1226,6 +1376,12 @@ module mmse_slot_tb;
       if (counts_reached())
         break;
       if ($realtime > deadline) begin
+        if (clear_open) begin
+          clear_open = 1'b0;
+          for (int count = 0; count < 3; count++)
+            if (open_raw[count] >= 0)
+              last_count[count] = last_count[count] + ((open_raw[count] - last_count[count]) & 255);
+        end
         if (!drop_possible) begin
           fail($sformatf("%s: RETIRED %0d, framing %0d, saturation %0d, expected %0d, %0d, %0d", where,
                          last_count[RETIRE], last_count[FRAME], last_count[SAT],
@@ -1411,6 +1567,8 @@ module mmse_slot_tb;
   logic held_write = 1'b0;
   logic [11:0] held_address = 12'h0;
   logic [31:0] held_data = 32'h0;
+  logic [31:0] held_result = 32'h0;
+  realtime held_done_time = -1.0;
 
   initial begin : held
     logic [31:0] data;
@@ -1418,6 +1576,8 @@ module mmse_slot_tb;
     forever begin
       wait (held_on);
       apb_transfer(held_write, held_address, held_data, data, error);
+      held_result = data;
+      held_done_time = apb_done_time;
       held_on = 1'b0;
     end
   end
@@ -2210,6 +2370,451 @@ module mmse_slot_tb;
     end
   endtask
 
+  // frame starts and beats in a run of short frames
+  logic start_watch = 1'b0;
+  int start_wait = 0;
+  int start_long_waits = 0;
+  int start_wait_most = 0;
+  realtime start_times[$];
+  int start_waits[$];
+
+  always @(posedge core_clk) begin : start_watcher
+    if (start_watch && gram_tvalid) begin
+      if (gram_bus.beat == 0 && gram_tready) begin
+        start_times.push_back($realtime);
+        start_waits.push_back(start_wait);
+        if (start_wait >= 32)
+          start_long_waits++;
+        if (start_wait > start_wait_most)
+          start_wait_most = start_wait;
+        start_wait = 0;
+      end else if (gram_bus.beat == 0) begin
+        start_wait++;
+      end else if (!gram_tready) begin
+        fail($sformatf("backlog: gram_tready is low on beat %0d of a %0d-beat frame, with no problem in the slot whose reads could hold the banks",
+                       gram_bus.beat, gram_bus.beats));
+      end
+    end
+  end
+
+  function automatic realtime core_edge_time(input longint cycle);
+    return real'(core_first_ps + (cycle - 1) * core_period_ps) / 1000.0;
+  endfunction
+
+  task automatic test_backlog();
+    localparam int SHORT_FRAMES = 420;
+    localparam int LONG_FRAMES = 4;
+    localparam int LONG_BEATS = 24;
+    logic [31:0] data;
+    string names [0:1] = '{"RETIRED", "ERRORS.FRAME"};
+    int frames;
+    int mark;
+    int done_before;
+    int steps [0:1];
+    int raw_before [0:1];
+    int due_count;
+    int required;
+    int events;
+    int queued;
+    int queued_most;
+    int sample;
+    int earlier;
+    logic bound_failed;
+    logic wait_failed;
+    realtime shown_at;
+    realtime shown_time;
+    realtime run_start;
+    realtime due[$];
+    realtime sample_time[$];
+    int sample_steps[$];
+    watchdog_ns = $realtime + 60000.0;
+    sink_mode = SINK_ALWAYS;
+    gram_gap_percent = 0;
+    frames = SHORT_FRAMES + LONG_FRAMES;
+
+    // start from settled counts
+    settle_counts("backlog, before the run");
+    apb_read(RETIRED_ADDR, data);
+    raw_before[0] = int'(data[7:0]);
+    apb_read(ERRORS_ADDR, data);
+    raw_before[1] = int'(data[7:0]);
+    mark = delivered_log.size();
+    done_before = solutions_done;
+
+    // one-beat frames back to back, then longer ones
+    start_times.delete();
+    start_waits.delete();
+    start_long_waits = 0;
+    start_wait_most = 0;
+    start_wait = 0;
+    start_watch = 1'b1;
+    run_start = $realtime;
+    for (int index = 0; index < SHORT_FRAMES; index++)
+      queue_made_frame(1, 1'b0, -1);
+    for (int index = 0; index < LONG_FRAMES; index++)
+      queue_made_frame(LONG_BEATS, 1'b0, -1);
+
+    // both counts read in turn
+    steps[0] = 0;
+    steps[1] = 0;
+    bound_failed = 1'b0;
+    shown_at = -1.0;
+    shown_time = $realtime;
+    while (steps[0] < frames || steps[1] < frames) begin
+      for (int count = 0; count < 2; count++) begin
+        apb_read(count == 0 ? RETIRED_ADDR : ERRORS_ADDR, data);
+        steps[count] += (int'(data[7:0]) - raw_before[count]) & 255;
+        raw_before[count] = int'(data[7:0]);
+
+        // a read shows the Gray count as it stood four apb_clk edges before it completed
+        shown_time = apb_done_time - 4.0 * apb_period_ns;
+
+        // the step of event k is due by the later of two cycles after its solution appeared and 32 after step k - 1
+        while (due.size() < delivered_log.size() - mark) begin
+          due_count = due.size();
+          due.push_back(core_edge_time(longint'(delivered_log[mark + due_count].first_valid)) + 2.0 * core_period_ns);
+          if (due_count > 0 && due[due_count - 1] + 32.0 * core_period_ns > due[due_count])
+            due[due_count] = due[due_count - 1] + 32.0 * core_period_ns;
+        end
+        required = 0;
+        while (required < due.size() && due[required] <= shown_time - 0.5 * core_period_ns)
+          required++;
+        if (steps[count] < required && !bound_failed) begin
+          fail($sformatf("backlog: %s shows %0d steps at the apb_clk edge at %0.3f ns, but %0d were due by then",
+                         names[count], steps[count], shown_time, required));
+          bound_failed = 1'b1;
+        end
+        if (count == 1) begin
+          sample_time.push_back(shown_time);
+          sample_steps.push_back(steps[1]);
+        end
+      end
+      if (steps[0] > frames || steps[1] > frames) begin
+        fail($sformatf("backlog: RETIRED stepped %0d and ERRORS.FRAME %0d times for %0d frames", steps[0], steps[1], frames));
+        break;
+      end
+      if (steps[0] >= frames && steps[1] >= frames && shown_at < 0.0)
+        shown_at = shown_time;
+      if (due.size() == frames && shown_time > due[frames - 1] + 2.0 * apb_period_ns)
+        break;
+    end
+    start_watch = 1'b0;
+    wait_idle(20000, "backlog");
+
+    // steps and solutions
+    if (steps[0] != frames || steps[1] != frames)
+      fail($sformatf("backlog: RETIRED stepped %0d times and ERRORS.FRAME %0d times, expected %0d each (%0d one-beat frames and %0d of %0d beats)",
+                     steps[0], steps[1], frames, SHORT_FRAMES, LONG_FRAMES, LONG_BEATS));
+    if (solutions_done - done_before != frames)
+      fail($sformatf("backlog: %0d solutions left, expected %0d", solutions_done - done_before, frames));
+    for (int index = mark; index < delivered_log.size(); index++)
+      if (!delivered_log[index].user[9])
+        fail($sformatf("backlog: solution %0d of the run has no framing bit", index - mark));
+
+    // frame-start hold
+    queued_most = 0;
+    sample = 0;
+    earlier = -1;
+    wait_failed = 1'b0;
+    events = 0;
+    for (int index = 0; index < start_times.size() && index < frames; index++) begin
+
+      // solutions seen less steps shown later bound the queue from below
+      while (events < due.size() && core_edge_time(longint'(delivered_log[mark + events].first_valid)) <= start_times[index] - 3.0 * core_period_ns)
+        events++;
+      while (sample < sample_time.size() && sample_time[sample] < start_times[index])
+        sample++;
+      if (sample < sample_time.size()) begin
+        queued = events - sample_steps[sample];
+        if (queued > queued_most)
+          queued_most = queued;
+      end
+
+      // frames started less steps shown earlier bound it from above, for a start that waited a whole step or more
+      while (earlier + 1 < sample_time.size() && sample_time[earlier + 1] <= start_times[index] - 4.0 * core_period_ns)
+        earlier++;
+      queued = index - (earlier < 0 ? 0 : sample_steps[earlier]);
+      if (start_waits[index] >= 32 && queued < 126 && !wait_failed) begin
+        fail($sformatf("backlog: a frame start waited %0d cycles with gram_tvalid high, but at most %0d count steps were queued",
+                       start_waits[index], queued));
+        wait_failed = 1'b1;
+      end
+    end
+    if (queued_most > 130)
+      fail($sformatf("backlog: a frame start was taken with at least %0d count steps queued", queued_most));
+    if (start_long_waits < 20)
+      fail($sformatf("backlog: only %0d frame starts waited 32 cycles or more with gram_tvalid high; the queued steps should hold them", start_long_waits));
+    if (shown_at >= 0.0)
+      $display("backlog: %0d steps each of RETIRED and ERRORS.FRAME for %0d frames, the last shown %0.0f core_clk cycles after the run began",
+               frames, frames, (shown_at - run_start) / core_period_ns);
+    $display("backlog: %0d frame starts waited 32 cycles or more, the longest %0d, with at least %0d steps queued at a frame start",
+             start_long_waits, start_wait_most, queued_most);
+    settle_counts("backlog");
+  endtask
+
+  // counts at 4 and 0x0004, interrupts clear
+  task automatic prime_counts();
+    logic [31:0] data;
+    logic [31:0] errors_read;
+    wait (!held_on);
+    apb_read(RETIRED_ADDR, data);
+    apb_read(ERRORS_ADDR, errors_read);
+    if (data[7:0] != 8'd4 || errors_read[15:0] != 16'h0004) begin
+      if (data[7:0] != 8'd0 || errors_read[15:0] != 16'h0000) begin
+        hold_reset(1'b1, 1'b1, minimum_reset_ns() + 0.3);
+        apb_cycles(10);
+      end
+      for (int index = 0; index < 4; index++)
+        queue_made_frame(1, 1'b0, -1);
+      wait_idle(3000, "reset_order, four frames");
+      settle_counts("reset_order, four frames");
+    end
+    clear_interrupts();
+  endtask
+
+  task automatic expect_counts(input logic [7:0] retired, input logic [15:0] errors_value, input string what);
+    logic [31:0] data;
+    apb_read(RETIRED_ADDR, data);
+    if (data[7:0] != retired)
+      fail($sformatf("reset_order, %s: RETIRED reads %0d, expected %0d", what, data[7:0], retired));
+    apb_read(ERRORS_ADDR, data);
+    if (data[15:0] != errors_value)
+      fail($sformatf("reset_order, %s: ERRORS reads %04h, expected %04h", what, data[15:0], errors_value));
+    apb_read(IRQ_STATUS_ADDR, data);
+    if (data[2:0] != 3'd0)
+      fail($sformatf("reset_order, %s: IRQ_STATUS reads %0h, expected 0", what, data[2:0]));
+  endtask
+
+  // a read posted into the APB reset completes two edges after the reset ends
+  function automatic int held_edge(input realtime first_edge);
+    return int'((held_done_time - first_edge) / apb_period_ns) + 1;
+  endfunction
+
+  // one domain's reset, then the other's starting GAP_NS after the first pin rose
+  task automatic reset_in_turn(input logic apb_first, input real gap_ns, input real phase_ns);
+    string what;
+    real extra;
+    realtime first_edge;
+    extra = 0.2 + below(400) / 1000.0;
+    if (apb_first)
+      what = $sformatf("APB reset, then core reset %0.1f ns after apb_rst_n rose", gap_ns);
+    else
+      what = $sformatf("core reset, then APB reset %0.1f ns after core_rst_n rose", gap_ns);
+    prime_counts();
+    held_write = 1'b0;
+    held_address = RETIRED_ADDR;
+    @(posedge apb_clk);
+    #(phase_ns);
+    wait_clear_of_edges();
+    if (apb_first) begin
+      held_on = 1'b1;
+      apb_rst_n = 1'b0;
+    end else begin
+      core_rst_n = 1'b0;
+    end
+    #(minimum_reset_ns() + extra);
+    wait_clear_of_edges();
+    if (apb_first) begin
+      apb_rst_n = 1'b1;
+      first_edge = apb_edge_time + apb_period_ns;
+    end else begin
+      core_rst_n = 1'b1;
+    end
+    if (gap_ns > 0.0) begin
+      #(gap_ns);
+      wait_clear_of_edges();
+    end
+    if (apb_first) begin
+      core_rst_n = 1'b0;
+    end else begin
+      held_on = 1'b1;
+      apb_rst_n = 1'b0;
+    end
+    #(minimum_reset_ns() + extra);
+    wait_clear_of_edges();
+    if (apb_first) begin
+      core_rst_n = 1'b1;
+    end else begin
+      apb_rst_n = 1'b1;
+      first_edge = apb_edge_time + apb_period_ns;
+    end
+    core_cycles(200);
+    wait (!held_on);
+    if (held_edge(first_edge) != 4)
+      fail($sformatf("reset_order, %s: a read held by the APB reset completed on edge %0d after apb_rst_n rose, expected 4 (the reset ends on the second)",
+                     what, held_edge(first_edge)));
+    if (held_result[7:0] != 8'd4)
+      fail($sformatf("reset_order, %s: a read held by the APB reset shows RETIRED %0d, expected 4", what, held_result[7:0]));
+    expect_counts(8'd4, 16'h0004, what);
+  endtask
+
+  // both pins low together for at least 8 apb_clk cycles. KIND 0 lowers them
+  // together and raises apb_rst_n GAP_NS before core_rst_n, KIND 1 does the same
+  // with apb_rst_n falling first, and KIND 2 raises core_rst_n GAP_NS first.
+  task automatic reset_both_long(input int kind, input real gap_ns);
+    string what;
+    real extra;
+    realtime first_edge;
+    realtime together_start;
+    int edge_index;
+    extra = 0.2 + below(400) / 1000.0;
+    what = $sformatf("a reset of both domains (kind %0d, %0.1f ns between the rising pins)", kind, gap_ns);
+    prime_counts();
+    held_write = 1'b0;
+    held_address = RETIRED_ADDR;
+    #(below(10000) / 1000.0);
+    wait_clear_of_edges();
+    apb_rst_n = 1'b0;
+    if (kind == 1) begin
+      #(1.0 + below(8000) / 1000.0);
+      wait_clear_of_edges();
+    end
+    core_rst_n = 1'b0;
+    together_start = $realtime;
+    apb_cycles(3);
+    held_on = 1'b1;
+    #(together_start + minimum_reset_ns() + extra - $realtime);
+    wait_clear_of_edges();
+    if (kind == 2) begin
+      core_rst_n = 1'b1;
+      #(gap_ns);
+      wait_clear_of_edges();
+      apb_rst_n = 1'b1;
+    end else begin
+      apb_rst_n = 1'b1;
+      first_edge = apb_edge_time + apb_period_ns;
+      if (gap_ns > 0.0) begin
+        #(gap_ns);
+        wait_clear_of_edges();
+      end
+      core_rst_n = 1'b1;
+    end
+    if (kind == 2)
+      first_edge = apb_edge_time + apb_period_ns;
+    wait (!held_on);
+    edge_index = held_edge(first_edge);
+    if (kind != 2 && edge_index != 10)
+      fail($sformatf("reset_order, %s: a read held by the APB reset completed on edge %0d after apb_rst_n rose, expected 10 (the reset ends on the eighth)",
+                     what, edge_index));
+    if (kind == 2 && (edge_index < 4 || edge_index > 10))
+      fail($sformatf("reset_order, %s: a read held by the APB reset completed on edge %0d after apb_rst_n rose, expected 4 to 10", what, edge_index));
+    if (held_result[7:0] != 8'd0)
+      fail($sformatf("reset_order, %s: the first read after it shows RETIRED %0d, expected 0", what, held_result[7:0]));
+    expect_counts(8'd0, 16'h0000, what);
+  endtask
+
+  // pins low together for CYCLES apb_clk cycles and a little, after which the counts are kept or cleared, never anything else
+  int short_kept = 0;
+  int short_cleared = 0;
+
+  task automatic reset_both_short(input logic apb_first, input int cycles);
+    string what;
+    logic [31:0] data;
+    real extra;
+    real overlap;
+    realtime first_edge;
+    int edge_index;
+    logic cleared;
+    extra = 0.2 + below(400) / 1000.0;
+    overlap = cycles * apb_period_ns + 0.3 + below(300) / 1000.0;
+    if (apb_first)
+      what = $sformatf("pins low together for %0.1f ns, apb_rst_n first", overlap);
+    else
+      what = $sformatf("pins low together for %0.1f ns, core_rst_n first", overlap);
+    prime_counts();
+    held_write = 1'b0;
+    held_address = RETIRED_ADDR;
+    #(below(10000) / 1000.0);
+    wait_clear_of_edges();
+    if (apb_first)
+      apb_rst_n = 1'b0;
+    else
+      core_rst_n = 1'b0;
+    #(minimum_reset_ns() + extra - overlap);
+    wait_clear_of_edges();
+    if (apb_first)
+      core_rst_n = 1'b0;
+    else
+      apb_rst_n = 1'b0;
+    held_on = 1'b1;
+    #(overlap);
+    wait_clear_of_edges();
+    if (apb_first) begin
+      apb_rst_n = 1'b1;
+      first_edge = apb_edge_time + apb_period_ns;
+    end else begin
+      core_rst_n = 1'b1;
+    end
+    #(minimum_reset_ns() + extra - overlap);
+    wait_clear_of_edges();
+    if (apb_first) begin
+      core_rst_n = 1'b1;
+    end else begin
+      apb_rst_n = 1'b1;
+      first_edge = apb_edge_time + apb_period_ns;
+    end
+    wait (!held_on);
+    edge_index = held_edge(first_edge);
+    if (edge_index < 4 || edge_index > 10)
+      fail($sformatf("reset_order, %s: a read held by the APB reset completed on edge %0d after apb_rst_n rose, expected 4 to 10", what, edge_index));
+
+    // first reads after the reset
+    cleared = held_result[7:0] == 8'd0;
+    if (held_result[7:0] != 8'd4 && !cleared)
+      fail($sformatf("reset_order, %s: RETIRED reads %0d, expected 4 kept or 0", what, held_result[7:0]));
+    apb_read(ERRORS_ADDR, data);
+    if (data[15:0] != (cleared ? 16'h0000 : 16'h0004))
+      fail($sformatf("reset_order, %s: ERRORS reads %04h with RETIRED %0d", what, data[15:0], held_result[7:0]));
+    apb_read(IRQ_STATUS_ADDR, data);
+    if (data[2:0] != 3'd0)
+      fail($sformatf("reset_order, %s: IRQ_STATUS reads %0h, expected 0", what, data[2:0]));
+    if (cleared)
+      short_cleared++;
+    else
+      short_kept++;
+    core_cycles(200);
+    expect_counts(cleared ? 8'd0 : 8'd4, cleared ? 16'h0000 : 16'h0004, what);
+  endtask
+
+  task automatic test_reset_order();
+    real gaps_apb_first [0:17] = '{0.0, 0.4, 1.5, 3.0, 4.5, 6.0, 7.5, 9.0, 10.5, 12.0, 13.5, 15.0, 16.5, 18.0, 21.0, 24.0, 27.0, 30.0};
+    real gaps_core_first [0:8] = '{0.0, 1.0, 3.0, 6.0, 10.0, 15.0, 20.0, 25.0, 30.0};
+    real gaps_long [0:3] = '{0.0, 4.0, 13.0, 30.0};
+    int round;
+    watchdog_ns = $realtime + 200000.0;
+    sink_mode = SINK_ALWAYS;
+    gram_gap_percent = 0;
+    round = 0;
+
+    // the pins never low together, each order, several phases
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int index = 0; index < 18; index++) begin
+        reset_in_turn(1'b1, gaps_apb_first[index], ((round * 7) % 10) * apb_period_ns / 10.0 + 0.013);
+        round++;
+      end
+      for (int index = 0; index < 9; index++) begin
+        reset_in_turn(1'b0, gaps_core_first[index], ((round * 7) % 10) * apb_period_ns / 10.0 + 0.013);
+        round++;
+      end
+    end
+
+    // low together long enough to clear
+    for (int index = 0; index < 4; index++) begin
+      reset_both_long(0, gaps_long[index]);
+      reset_both_long(2, gaps_long[index] + 1.0);
+    end
+    reset_both_long(1, 0.0);
+    reset_both_long(1, 8.0);
+
+    // low together for 1 to 7 apb_clk cycles
+    for (int cycles = 1; cycles < 8; cycles++) begin
+      reset_both_short(1'b1, cycles);
+      reset_both_short(1'b0, cycles);
+    end
+    $display("reset_order: short overlaps kept the counts %0d times and cleared them %0d times", short_kept, short_cleared);
+    prime_counts();
+  endtask
+
   // an apb_clk edge at least AHEAD cycles away whose last core_clk edge before it lies LOW_PS to HIGH_PS earlier
   function automatic longint apb_edge_after_core(input int ahead, input longint low_ps, input longint high_ps);
     longint edge_ps;
@@ -2526,7 +3131,9 @@ module mmse_slot_tb;
       apb_rst_n = 1'b1;
       apb_cycles(3);
       poll_on = 1'b1;
-      apb_cycles(6 + below(4));
+
+      // the APB side leaves this reset on the eighth edge, so the core stays in reset well past it
+      apb_cycles(12 + below(4));
       wait_clear_of_edges();
       core_rst_n = 1'b1;
       apb_cycles(6);
@@ -2550,6 +3157,8 @@ module mmse_slot_tb;
       "reset_alone": test_reset_alone();
       "reset_length": test_reset_length();
       "reset_counts": test_reset_counts();
+      "reset_order": test_reset_order();
+      "backlog": test_backlog();
       "idle": test_idle();
       "idle_reset": test_idle_reset();
       default: fail($sformatf("unknown test %s", name));

@@ -3,6 +3,9 @@
 module io_event_count_tb;
 
   localparam PACE = 32;
+  localparam LATENCY = 2;
+  localparam LIMIT = 128;
+  localparam QUEUE = 65536;
 
   reg clk = 1'b0;
   always #0.5 clk = ~clk;
@@ -10,13 +13,15 @@ module io_event_count_tb;
   reg        reset_counts = 1'b1;
   reg        event_pulse = 1'b0;
   wire [7:0] count_gray;
+  wire       backlog_high;
 
   mmse_event_count dut (
     .clk(clk),
     .reset_counts(reset_counts),
     .scan_en(1'b0),
     .event_pulse(event_pulse),
-    .count_gray(count_gray)
+    .count_gray(count_gray),
+    .backlog_high(backlog_high)
   );
 
   integer errors = 0;
@@ -40,51 +45,153 @@ module io_event_count_tb;
     end
   endfunction
 
+  function automatic [7:0] to_gray(input integer value);
+    reg [7:0] binary;
+    begin
+      binary = value[7:0];
+      to_gray = binary ^ (binary >> 1);
+    end
+  endfunction
+
+  // reference model, in which cycle n follows rising edge n. An event
+  // pulsed in cycle c steps the Gray count no earlier than edge c + 2 and
+  // no earlier than 32 edges after the previous step. The last edge of a
+  // clear counts as a step.
+  integer event_cycle [0:QUEUE-1];
+  integer total = 0;
+  integer sent = 0;
+  integer last_step = 0;
+  integer largest_backlog = 0;
+  reg     cleared = 1'b1;
+
+  always @(posedge clk) begin
+    cycle = cycle + 1;
+    cleared = reset_counts;
+    if (reset_counts) begin
+      total = 0;
+      sent = 0;
+      last_step = cycle;
+    end else begin
+      if (event_pulse) begin
+        event_cycle[total % QUEUE] = cycle - 1;
+        total = total + 1;
+      end
+      if (sent < total && event_cycle[sent % QUEUE] + LATENCY <= cycle && last_step + PACE <= cycle) begin
+        sent = sent + 1;
+        last_step = cycle;
+      end
+      if (total - sent > largest_backlog)
+        largest_backlog = total - sent;
+    end
+  end
+
+  // outputs against the model, and the Gray rules on their own
   integer events = 0;
   integer steps = 0;
-  integer last_step = -1000;
-  integer behind = 0;
+  integer flag_rises = 0;
+  integer last_seen_step = 0;
   reg [7:0] previous_gray = 8'd0;
+  reg       previous_flag = 1'b0;
   reg [7:0] changed;
 
-  task automatic step(input integer percent);
+  always @(negedge clk) begin
+    #0.1;
+    if (cleared) begin
+      if (count_gray !== 8'd0 || backlog_high !== 1'b0)
+        fail($sformatf("clear left count %h, backlog flag %b", count_gray, backlog_high));
+      last_seen_step = cycle;
+    end else begin
+      if (count_gray !== to_gray(sent))
+        fail($sformatf("Gray count %h (%0d), expected %h (%0d) with %0d events", count_gray, to_binary(count_gray), to_gray(sent), sent % 256, total));
+      if (backlog_high !== (total - sent >= LIMIT))
+        fail($sformatf("backlog flag %b with %0d steps queued", backlog_high, total - sent));
+      if (count_gray != previous_gray) begin
+        changed = count_gray ^ previous_gray;
+        if ((changed & (changed - 8'd1)) != 8'd0)
+          fail($sformatf("Gray count moved %b to %b", previous_gray, count_gray));
+        if (to_binary(count_gray) != to_binary(previous_gray) + 8'd1)
+          fail("Gray count did not step by one");
+        if (cycle - last_seen_step < PACE)
+          fail($sformatf("Gray steps %0d cycles apart", cycle - last_seen_step));
+        last_seen_step = cycle;
+        steps = steps + 1;
+      end
+      if (backlog_high && !previous_flag)
+        flag_rises = flag_rises + 1;
+    end
+    previous_gray = count_gray;
+    previous_flag = backlog_high;
+  end
+
+  task automatic tick(input event_now);
     begin
       @(negedge clk);
-      cycle = cycle + 1;
-      event_pulse = !reset_counts && ($urandom % 100 < percent);
-      #0.1;
-      if (!reset_counts) begin
-        if (count_gray != previous_gray) begin
-          changed = count_gray ^ previous_gray;
-          if ((changed & (changed - 8'd1)) != 8'd0)
-            fail($sformatf("Gray count moved %b to %b", previous_gray, count_gray));
-          if (to_binary(count_gray) != to_binary(previous_gray) + 8'd1)
-            fail("Gray count did not step by one");
-          if (cycle - last_step < PACE)
-            fail($sformatf("Gray steps %0d cycles apart", cycle - last_step));
-          last_step = cycle;
-          steps = steps + 1;
-        end
-        // a pending event is passed on once the pace allows
-        if (to_binary(count_gray) != events[7:0])
-          behind = behind + 1;
-        else
-          behind = 0;
-        if (behind > PACE + 1 && cycle - last_step > PACE + 1)
-          fail("pending event not passed on");
-      end
-      previous_gray = count_gray;
+      event_pulse = event_now && !reset_counts;
       if (event_pulse)
         events = events + 1;
     end
   endtask
 
-  task automatic settle();
+  task automatic random_events(input integer cycles, input integer percent);
     begin
-      repeat (PACE * (((events % 256) - to_binary(count_gray) + 256) % 256 + 2))
-        step(0);
-      if (to_binary(count_gray) != events[7:0])
-        fail($sformatf("count %0d after %0d events", to_binary(count_gray), events));
+      repeat (cycles)
+        tick($urandom % 100 < percent);
+    end
+  endtask
+
+  task automatic drain();
+    begin
+      while (sent != total)
+        tick(1'b0);
+      repeat (PACE + LATENCY)
+        tick(1'b0);
+    end
+  endtask
+
+  // the event driven last is counted at the coming edge
+  function automatic integer queued();
+    queued = total - sent + event_pulse;
+  endfunction
+
+  // events every cycle until the queue holds this many steps
+  task automatic grow(input integer steps_queued);
+    begin
+      while (queued() < steps_queued)
+        tick(1'b1);
+      tick(1'b0);
+    end
+  endtask
+
+  // the queue kept at 126 to 129, a new aim at each step, so that the flag
+  // rises and falls often
+  task automatic hover(input integer cycles);
+    integer aim;
+    integer sent_before;
+    begin
+      aim = LIMIT;
+      sent_before = sent;
+      repeat (cycles) begin
+        if (sent != sent_before)
+          aim = LIMIT - 2 + $urandom % 4;
+        sent_before = sent;
+        tick(queued() < aim);
+      end
+    end
+  endtask
+
+  // the ingest takes no new frame while the flag is high, but frames it has
+  // already taken still add events for a few cycles
+  task automatic paced_run(input integer cycles, input integer overrun);
+    integer late;
+    begin
+      late = 0;
+      repeat (cycles) begin
+        if (!backlog_high)
+          late = $urandom % (overrun + 1);
+        tick(!backlog_high || late > 0);
+        if (backlog_high && late > 0)
+          late = late - 1;
+      end
     end
   endtask
 
@@ -93,18 +200,14 @@ module io_event_count_tb;
       @(negedge clk);
       reset_counts = 1'b1;
       event_pulse = 1'b0;
-      @(negedge clk);
-      if (count_gray !== 8'd0)
-        fail("count not cleared");
-      @(negedge clk);
+      repeat (2) @(negedge clk);
       reset_counts = 1'b0;
-      events = 0;
-      previous_gray = 8'd0;
-      behind = 0;
     end
   endtask
 
   integer round;
+  integer rises_before;
+  integer grown_backlog;
 
   initial begin
     if ($value$plusargs("seed=%d", seed))
@@ -112,33 +215,59 @@ module io_event_count_tb;
 
     repeat (3) @(negedge clk);
     reset_counts = 1'b0;
-    #0.1;
-    if (count_gray !== 8'd0)
-      fail("count not zero after reset");
 
     // sparse events step at once, dense ones queue behind the pace
-    repeat (2000) step(1);
-    settle();
-    repeat (200) step(50);
-    settle();
+    random_events(2000, 1);
+    drain();
+    random_events(200, 50);
+    drain();
     for (round = 0; round < 10; round = round + 1) begin
-      repeat (100) step($urandom % 20);
-      repeat ($urandom % 100) step(0);
+      random_events(100, $urandom % 20);
+      random_events($urandom % 100, 0);
     end
-    settle();
+    drain();
 
-    // more than 256 pending: the count is modulo 256
-    repeat (300) step(100);
-    settle();
+    // a backlog just short of the flag, at it, and past it to 255
+    grow(LIMIT - 1);
+    drain();
+    grow(LIMIT);
+    drain();
+    grow(200);
+    drain();
+    grow(255);
+    drain();
+    if (flag_rises < 3)
+      fail("backlog flag rose too rarely");
 
-    // clear in mid-count, then count again from zero
-    repeat (20) step(100);
+    // the queue held close to 128 while steps go out
+    rises_before = flag_rises;
+    grow(LIMIT - 2);
+    hover(6400);
+    drain();
+    if (flag_rises - rises_before < 50)
+      fail("backlog flag rose too rarely near the limit");
+
+    // events every cycle that the flag allows, for a long run
+    rises_before = flag_rises;
+    grown_backlog = largest_backlog;
+    largest_backlog = 0;
+    paced_run(20000, 0);
+    paced_run(20000, 8);
+    drain();
+    if (flag_rises - rises_before < 100)
+      fail("paced run did not hold the backlog at the flag");
+    if (largest_backlog >= 256)
+      fail($sformatf("backlog reached %0d", largest_backlog));
+    $display("largest backlog %0d grown, %0d in the paced run", grown_backlog, largest_backlog);
+
+    // clear with the flag high, then count again from zero
+    grow(150);
     clear();
-    repeat (500) step(3);
-    settle();
+    random_events(500, 3);
+    drain();
 
-    $display("%0d events, %0d Gray steps", events, steps);
-    if (steps < 100)
+    $display("%0d events, %0d Gray steps, backlog flag rose %0d times", events, steps, flag_rises);
+    if (steps < 1000)
       fail("too few steps");
     if (errors == 0)
       $display("BENCH PASS");

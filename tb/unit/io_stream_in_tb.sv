@@ -9,6 +9,7 @@ module io_stream_in_tb;
 
   reg          reset = 1'b1;
   reg          ctrl_enable = 1'b1;
+  reg          count_hold = 1'b0;
   reg          gram_tvalid = 1'b0;
   wire         gram_tready;
   reg  [127:0] gram_tdata = 128'd0;
@@ -43,6 +44,7 @@ module io_stream_in_tb;
     .reset(reset),
     .scan_en(1'b0),
     .ctrl_enable(enable_synced),
+    .count_hold(count_hold),
     .gram_tvalid(gram_tvalid),
     .gram_tready(gram_tready),
     .gram_tdata(gram_tdata),
@@ -66,6 +68,10 @@ module io_stream_in_tb;
   integer cycle = 0;
   integer seed = 1;
   integer pressure = 0;
+
+  // beats offered every cycle and the bank port always free, so that only
+  // a full ring, ENABLE or a count hold can stop a beat
+  integer steady = 0;
 
   task automatic fail(input string message);
     begin
@@ -167,6 +173,13 @@ module io_stream_in_tb;
   integer index;
   integer slot_base;
 
+  // count hold, as sampled by the last rising edge
+  reg     hold_sampled = 1'b0;
+  integer hold_random = 0;
+  integer hold_waits = 0;
+  integer hold_in_frame = 0;
+  integer beats_taken = 0;
+
   initial begin
     for (index = 0; index < 4; index = index + 1)
       enable_history[index] = 1'b1;
@@ -177,6 +190,7 @@ module io_stream_in_tb;
     begin
       @(negedge clk);
       cycle = cycle + 1;
+      hold_sampled = count_hold;
 
       // retire last cycle's handshakes
       if (accepted) begin
@@ -187,9 +201,17 @@ module io_stream_in_tb;
       problem_take = 1'b0;
       slot_release = 1'b0;
 
+      // a status count holds frame starts back in runs
+      if (hold_random) begin
+        if (count_hold)
+          count_hold = $urandom % 100 >= 4;
+        else
+          count_hold = $urandom % 1000 < 8;
+      end
+
       // source
       if (!gram_tvalid && send_head != send_tail) begin
-        gram_tvalid = pressure ? 1'b1 : ($urandom % 100 < 60);
+        gram_tvalid = (pressure || steady) ? 1'b1 : ($urandom % 100 < 60);
         head = send_head % 16384;
         gram_tdata = send_data[head];
         gram_tlast = send_last[head];
@@ -197,7 +219,9 @@ module io_stream_in_tb;
       end
 
       // reads hold the bank port in bursts under pressure
-      if (pressure) begin
+      if (steady) begin
+        ingest_ready = 1'b1;
+      end else if (pressure) begin
         if (ready_run <= 0) begin
           ingest_ready = !ingest_ready;
           ready_run = ingest_ready ? 1 + $urandom % 20 : 1 + $urandom % 70;
@@ -265,9 +289,16 @@ module io_stream_in_tb;
           fail("frame start taken with ENABLE low");
         if (!at_frame_start && !gram_tready && ready_low_ago > 8)
           fail("gram_tready low inside a frame with the ingest draining");
+        if (at_frame_start && gram_tready && hold_sampled)
+          fail("gram_tready high at a frame start with a count holding it");
+        if (at_frame_start && gram_tvalid && hold_sampled)
+          hold_waits = hold_waits + 1;
+        if (!at_frame_start && hold_sampled)
+          hold_in_frame = hold_in_frame + 1;
 
         if (gram_tvalid && gram_tready) begin
           accepted = 1'b1;
+          beats_taken = beats_taken + 1;
           parse_beat(gram_tdata, gram_tlast, gram_tuser);
           if (at_frame_start)
             used_slots = used_slots + 1;
@@ -320,8 +351,10 @@ module io_stream_in_tb;
       stage1_valid = 1'b0;
       stage2_valid = 1'b0;
       #0.1;
-      if (ctrl_enable && enable_history[1] && gram_tready !== 1'b1)
+      if (ctrl_enable && enable_history[1] && !count_hold && gram_tready !== 1'b1)
         fail("gram_tready low in the first cycle after reset");
+      if (count_hold && gram_tready !== 1'b0)
+        fail("gram_tready high in the first cycle after reset with a count holding the start");
     end
   endtask
 
@@ -333,6 +366,50 @@ module io_stream_in_tb;
       while (send_head != send_tail)
         step();
       repeat (400) step();
+    end
+  endtask
+
+  task automatic wait_idle();
+    integer guard;
+    begin
+      guard = 0;
+      while ((send_head != send_tail || used_slots != 0 || accepted) && guard < 5000) begin
+        step();
+        guard = guard + 1;
+      end
+      if (guard == 5000)
+        fail("ingest not idle");
+    end
+  endtask
+
+  task automatic held_start(input integer cycles);
+    begin
+      repeat (cycles) begin
+        step();
+        if (gram_tready !== 1'b0 || !at_frame_start)
+          fail("frame start not held by a count");
+      end
+    end
+  endtask
+
+  task automatic released_start();
+    integer beats_before;
+    begin
+      beats_before = beats_taken;
+      count_hold = 1'b0;
+      step();
+      if (beats_taken != beats_before + 1)
+        fail("frame start not taken in the cycle after the count hold fell");
+    end
+  endtask
+
+  task automatic unbroken_frame(input integer beats);
+    integer beats_before;
+    begin
+      beats_before = beats_taken;
+      repeat (beats) step();
+      if (beats_taken != beats_before + beats)
+        fail($sformatf("frame in progress took %0d beats in %0d cycles with a count hold", beats_taken - beats_before, beats));
     end
   endtask
 
@@ -349,7 +426,10 @@ module io_stream_in_tb;
     repeat (3) @(negedge clk);
     reset = 1'b0;
 
+    hold_random = 1;
     run_frames(60);
+    hold_random = 0;
+    count_hold = 1'b0;
 
     // every slot full: the next frame waits at its first beat
     release_min = 600;
@@ -373,7 +453,55 @@ module io_stream_in_tb;
       fail("gram_tready not high three cycles after ENABLE");
     run_frames(4);
 
+    // a count hold stops the frame start only, and lets it go at once
+    wait_idle();
+    steady = 1;
+    count_hold = 1'b1;
+    make_frame(FRAME_BEATS);
+    make_frame(FRAME_BEATS);
+    held_start(50);
+    released_start();
+    count_hold = 1'b1;
+    unbroken_frame(FRAME_BEATS - 1);
+    held_start(20);
+    released_start();
+    unbroken_frame(FRAME_BEATS - 1);
+    wait_idle();
+    count_hold = 1'b1;
+    make_frame(1);
+    make_frame(1);
+    held_start(5);
+    released_start();
+    count_hold = 1'b1;
+    held_start(1);
+    released_start();
+    wait_idle();
+    steady = 0;
+
+    // ENABLE low with the count hold released: the start still waits
+    count_hold = 1'b1;
+    ctrl_enable = 1'b0;
+    make_frame(FRAME_BEATS);
+    held_start(10);
+    count_hold = 1'b0;
+    repeat (10) step();
+    if (gram_tready !== 1'b0 || !at_frame_start)
+      fail("frame start taken with ENABLE low after a count hold");
+    ctrl_enable = 1'b1;
+    run_frames(2);
+
+    // a core reset with a count holding the start
+    steady = 1;
+    count_hold = 1'b1;
+    make_frame(FRAME_BEATS);
+    core_reset(3);
+    held_start(10);
+    released_start();
+    steady = 0;
+    run_frames(2);
+
     // core reset in mid-frame, short and long remainders
+    hold_random = 1;
     make_frame(FRAME_BEATS);
     make_frame(FRAME_BEATS);
     repeat (30) step();
@@ -383,6 +511,8 @@ module io_stream_in_tb;
     repeat (100) step();
     core_reset(4);
     run_frames(10);
+    hold_random = 0;
+    count_hold = 1'b0;
 
     // reset with ENABLE low: gram_tready stays low after it
     ctrl_enable = 1'b0;
@@ -392,11 +522,15 @@ module io_stream_in_tb;
     if (gram_tready !== 1'b0)
       fail("gram_tready high after reset with ENABLE low");
     ctrl_enable = 1'b1;
+    hold_random = 1;
     run_frames(20);
 
     $display("checked %0d problems, %0d with a framing error", problems_checked, error_frames);
+    $display("%0d cycles of a frame start held by a count, %0d cycles of a count hold inside a frame", hold_waits, hold_in_frame);
     if (problems_checked < 80 || error_frames < 10)
       fail("too few problems");
+    if (hold_waits < 100 || hold_in_frame < 100)
+      fail("too few count holds");
     if (frame_head != frame_tail)
       fail($sformatf("%0d frames never offered", frame_tail - frame_head));
     if (errors == 0)
