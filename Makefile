@@ -391,7 +391,8 @@ check-signoff_run_1_2_1:
 # of its recorded build. The compact's limits in the lock fail the lock
 # check of that commit's own configuration, so the grade is signed off here
 # by signoff/mmse_slot_1g2.toml on that build, with the head's constraints
-# at 833 ps, and then by its commit's own checks.
+# at 833 ps and its commit's RTL and bench, and then by its commit's own
+# checks.
 R13_COMMIT := f6488893824528078be0c2c2cc5bcbcd634e96a4
 R13_DIR := $(CURDIR)/build/$(DESIGN)_1_3
 R13_SRC := $(R13_DIR)/src
@@ -410,11 +411,16 @@ $(R13_SRC)/commit.txt:
 release_1_3: $(R13_SRC)/commit.txt $(BASE_DIR)/digest.txt
 	$(R13_MAKE) final views
 
-signoff_1_3: release_1_3
+# the grade's RTL and bench are those of its commit, named by absolute paths
+$(R13_DIR)/design_1g2.json: $(R13_SRC)/commit.txt scripts/eco_design.py
+	$(PYTHON_EXE) scripts/eco_design.py $(R13_SRC)/design.json $(R13_SRC) > $@
+
+signoff_1_3: release_1_3 $(R13_DIR)/design_1g2.json
 	$(call tally,signoff_run_1_3,$(R13_MAKE),$(R13_CHECKS))
 
-check-signoff_run_1_3:
-	signoff run signoff/$(GRADE).toml -D build=$(R13_BUILD) -D base=$(BASE_BUILD) $(SIGNOFF_FLAGS)
+check-signoff_run_1_3: $(R13_DIR)/design_1g2.json
+	signoff run signoff/$(GRADE).toml -D design=$(R13_DIR)/design_1g2.json -D build=$(R13_BUILD) \
+	  -D base=$(BASE_BUILD) $(SIGNOFF_FLAGS)
 
 # Sign-off of the level (the compact slot by default): release 1.2 rebuilt
 # as the start of the interface proof, the level's layout to GDS and its

@@ -1,13 +1,17 @@
 include = "signoff/mmse_slot_1g2.limits.toml"
-design = "design_1g2.json"
+design = "$design"
 patience = 3
 
 # The 1.2 GHz grade, a drop-in for release 1.2.1: release 1.3 built by the
 # make of its commit f648889 (make release_1_3), and release 1.2 rebuilt
 # from its own commit as the start of the drop-in proof. Other folders with
 # -D build=FOLDER and -D base=FOLDER. The constraints are the head's, with
-# core_clk at the grade's 833 ps.
+# core_clk at the grade's 833 ps. make signoff_1_3 passes -D design= with
+# the design description of f648889's RTL and bench, which the crossings
+# below name. The default, the head's description at 833 ps, serves the
+# early check of the constraints on the head's netlist.
 [vars]
+design = "design_1g2.json"
 build = "build/mmse_slot_1_3/build"
 base = "build/mmse_slot_1_2/build"
 
