@@ -22,6 +22,9 @@ slot. Each is covered by the compact's trials, its release build (run
 ``release_1_4``) or the sign-off of release 1.3 at the head (run
 ``signoff_1_3_head``).
 
+Cases 37 and 38 concern the status counts and their crossing to the APB side,
+and changed the RTL.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 40 8 28 20
@@ -372,3 +375,28 @@ slot. Each is covered by the compact's trials, its release build (run
        in hold) on run ``release_1_4``. The tree's hold margin of 15 ps is 2.5 ps short of that table,
        and its setup margin 5 ps more than it needs. The release keeps the margins it was built with,
        since a change is a new build, and the next build takes 18 ps and 10 ps.
+   * - 37
+     - 420 one-beat frames back to back, with ``sol_tready`` high. The framing-error solutions retire about
+       every 10 core_clk cycles while a Gray count steps at most once in 32, so the queue of steps grows to
+       about 289. The queue was the difference of two 8-bit counts and read as empty at 256, so RETIRED and
+       the framing error count in ERRORS stepped 164 times, and 256 steps never set their IRQ_STATUS bit.
+     - medium
+     - The start of a frame waits while a count has 128 or more steps queued, so a queue holds at most 132
+       and no step is lost for any input (interface, Gram stream and Registers).
+     - Bench test ``backlog`` in run ``test=frames,then=backlog`` (420 one-beat frames, past the old
+       limit, with every step of RETIRED and the framing error count seen by frequent reads), and the unit
+       benches ``io_event_count`` and ``io_stream_in``.
+   * - 38
+     - ``apb_rst_n`` rises after 8 apb_clk cycles low, and ``core_rst_n`` falls 1 ns later for 8 cycles,
+       so the pins are never low together. The core cleared its counts in its own reset while the APB reset,
+       seen through a second synchronizer, was still present, up to about 22 ns after ``apb_rst_n`` rose. Every core
+       reset that fell up to about 16 ns after ``apb_rst_n`` rose cleared RETIRED 4 and ERRORS 0x0004 to 0
+       and set IRQ_STATUS to 0x3, since the Gray counts jumped after the APB reset had ended.
+     - medium
+     - The APB side requests the clear only after its reset and the core reset notice have been seen together
+       on three consecutive apb_clk edges, the core clears only in its own reset, and the APB reset is held
+       five apb_clk cycles after the request falls (specification, Resets and Clock-domain crossings).
+     - Bench test ``reset_order`` in run ``test=reset_length,seed=5,then=reset_order`` (the core reset
+       falling 0 to 30 ns after ``apb_rst_n`` rises and the other order, in several apb_clk phases, with the
+       counts kept and IRQ_STATUS clear, and overlaps of 1 to 7 and of 8 or more cycles), and the unit
+       benches ``io_count_clear`` and ``io_counts`` (both orders at 0 to 30 ns, 909 and 833 ps).

@@ -193,16 +193,21 @@ Resets
 
 ``core_rst_n`` and ``apb_rst_n`` are active low and asynchronous at the pins,
 and may rise and fall in any order. Each must be held low for at least 8
-apb_clk cycles (80 ns) while both clocks run. A reset of one domain alone
-empties that domain's side and leaves the status counts as they are; both pins
-low together for at least 8 apb_clk cycles also clear the counts. From the
-second rising edge of its clock after a pin falls, ``gram_tready``,
-``sol_tvalid``, ``apb_pready`` and ``apb_irq`` of that domain are low, and the
-first transfer can be taken in the cycle after the second rising edge after the
-pin rises. The Liberty views give each reset pin a setup arc to its clock, taken
-from the one-period bound on its path to the reset synchronizer (909 ps, 833 ps in the grade). The pins are
-asynchronous all the same, and the top needs no timing on them beyond its own
-reset tree.
+apb_clk cycles (80 ns) while both clocks run. At power-up both pins must be low
+together for at least 8 apb_clk cycles while both clocks run, so that the
+status counts start at 0. A reset of one domain alone empties that domain's
+side and leaves the status counts as they are, at any spacing from a reset of
+the other. Both pins low together for at least 8 apb_clk cycles also clear the
+counts. From the second rising edge of its clock after a pin falls,
+``gram_tready``, ``sol_tvalid``, ``apb_pready`` and ``apb_irq`` of that domain
+are low, and the first transfer can be taken in the cycle after the second
+rising edge after the pin rises. After a reset in which both pins were low
+together, the APB side can stay in reset until the eighth rising edge of
+apb_clk after ``apb_rst_n`` rises (specification, Resets). The Liberty views
+give each reset pin a setup arc to its clock, taken from the one-period bound
+on its path to the reset synchronizer (909 ps, 833 ps in the grade). The pins
+are asynchronous all the same, and the top needs no timing on them beyond its
+own reset tree.
 
 Test
 ----

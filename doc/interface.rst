@@ -170,9 +170,15 @@ Gram stream
 The stream is AXI4-Stream: a beat moves on a rising edge of core_clk where
 ``gram_tvalid`` and ``gram_tready`` are both high. ``gram_tready`` is high when
 the slot is out of reset and the ingest can take a beat. At the start of a frame
-that also needs a free problem slot and ENABLE (CTRL bit 0) set. Within a frame
-``gram_tready`` can fall only when the ingest's four-beat buffer is full, which
-happens when the solver's reads hold the banks.
+that also needs a free problem slot, ENABLE (CTRL bit 0) set, and fewer than 128
+steps queued in each status count (Registers). This hold on a frame start
+begins at the second rising edge of core_clk after the event that brings a queue
+to 128 and ends at the first rising edge after the step that brings it back to
+127. Only a long run of short frames can reach it, since a frame of 68 beats
+takes longer to arrive than a count takes to step, and such frames are then
+taken at the pace of the steps. Within a frame ``gram_tready`` can fall only
+when the ingest's four-beat buffer and the two-beat skid ahead of it are full,
+which happens when the solver's reads hold the banks.
 
 .. list-table::
    :header-rows: 1
@@ -207,10 +213,12 @@ Registers
 The APB interface is APB3, with one wait state on every transfer: ``apb_pready``
 is low in the first cycle of the access phase and high in the second. A transfer
 held off by an APB reset waits, with ``apb_pready`` low, until the reset ends and
-then completes with its one wait state. Addresses are byte addresses of 32-bit
-registers. An access to an address that no register uses completes with
-``apb_pslverr`` high, reads 0 and changes nothing. A write to a read-only
-register is ignored, without error.
+then completes with its one wait state. After a reset of both domains the APB
+reset can end later than after an APB reset alone (Trierarch-MMSE slot
+specification, Resets). Addresses are byte addresses of 32-bit registers. An
+access to an address that no register uses completes with ``apb_pslverr`` high,
+reads 0 and changes nothing. A write to a read-only register is ignored,
+without error.
 
 .. list-table::
    :header-rows: 1
@@ -264,18 +272,39 @@ register is ignored, without error.
 Unused bits read 0. ``apb_irq`` is high while any bit is set in both IRQ_STATUS
 and IRQ_ENABLE, and follows them one apb_clk cycle later.
 
-The counts are the core's, seen through Gray-coded synchronizers. A solution is
-counted when it enters the output buffer, so one that a core reset drops after
-that point is still counted. RETIRED counts every solution, framing errors
-included. A count reaches the APB side one step at a time, and each step sets its
-IRQ_STATUS bit. A count shows an event within 32 core_clk cycles for each event
-still queued ahead of it, plus four apb_clk cycles. A reset of one domain alone
-leaves RETIRED and ERRORS as they were. A reset of both, with both pins low
-together for at least 8 apb_clk cycles, clears them.
+The counts are the core's, seen through Gray-coded synchronizers. The output
+buffer is a four-beat FIFO ahead of a two-beat skid at the port, and a solution
+enters the FIFO in a four-cycle copy once the previous solution has moved into
+the skid. A solution is counted, in RETIRED and in each ERRORS field whose
+status bit it carries, on the rising edge of core_clk on which the last of its
+four beats enters the FIFO. That edge is the solution's event, and a solution
+that a core reset drops after it is still counted. RETIRED counts
+every solution, framing errors included.
 
-STATUS.CORE_RESET follows the core's synchronized reset two to three apb_clk
-cycles later. The core sees a change of ENABLE two to three core_clk cycles after
-the APB write that makes it.
+A count reaches the APB side one step at a time, and each step sets its
+IRQ_STATUS bit, except one that reaches the APB side during an APB reset. An
+event's step comes at the later of the second rising edge of core_clk after
+the event and the 32nd after the previous step of the same count (or after the
+counts were cleared). An event whose step has not yet come is queued, and a
+count never has more than 132 queued, so no step is lost. A read of
+RETIRED or ERRORS shows the count as it stood at the rising edge of apb_clk four
+cycles before the edge on which the read completes, and a read of IRQ_STATUS
+shows the bits of the steps made by that edge. That is one cycle more than for
+STATUS, because of the register that holds the last count seen.
+
+A reset of one domain alone, in either order and at any spacing from a reset of
+the other, neither clears RETIRED and ERRORS nor sets an IRQ_STATUS bit, and
+steps already queued still come. A reset of both, with both pins low together
+for at least 8 apb_clk cycles, clears them, and IRQ_STATUS then reads 0 until
+the next step. Pins low together for a shorter time either clear the counts or
+leave them as they were, and either outcome is allowed. After such a reset
+IRQ_STATUS also reads 0 until the next step, and RETIRED and ERRORS read either
+their values before the reset or 0, never any other value.
+
+A read shows STATUS.CORE_RESET as the core's synchronized reset stood at the
+rising edge of apb_clk three cycles before the edge on which the read completes.
+The core sees a change of ENABLE two to three core_clk cycles after the APB
+write that makes it.
 
 The version in ID is 0x02 in release 1.2.1. Releases up to 1.2 read ID as
 0x4D4D5301 and STATUS bit 1 as 0.
@@ -284,15 +313,17 @@ STATUS.IDLE is the core's idle status (Trierarch-MMSE slot specification, Idle
 status), taken through a two-flop synchronizer on apb_clk. A read
 shows IDLE as it stood at the rising edge of apb_clk three cycles before the
 edge on which the read completes. That is the edge at which the read's setup
-phase began, unless an APB reset held the read. Where IDLE changed within half
-a core_clk cycle of that edge, the read may show either value. IDLE reads 0 in
-a core reset, and an APB reset leaves it as it is.
+phase began, unless an APB reset held the read. Where IDLE, CORE_RESET or a
+count changed within half a core_clk cycle of the edge that a read shows, the
+read may show either value. IDLE reads 0 in a core reset, and an APB reset
+leaves it as it is.
 
 To drain the slot before a reset or a change of its configuration, software
 clears ENABLE and then reads STATUS until IDLE is 1 in a read whose setup phase
 began at least one apb_clk cycle after the write to CTRL completed. A frame
 that began before the core saw ENABLE clear has then been solved and its
-solution has left, and the slot stays empty while ENABLE is clear.
+solution has left, and the slot stays empty while ENABLE is clear. IDLE does
+not wait for the counts, which reach the APB side at the times given above.
 
 Requests that meet
 ------------------
@@ -308,8 +339,8 @@ Requests that meet
      - the solver's read goes first and the ingest write waits in the ingest buffer; no beat is lost, and ``gram_tready`` falls only if that buffer fills
    * - A frame that ends while all three problem slots are full
      - ``gram_tready`` stays low at the start of the next frame until a slot is free
-   * - A solution ready to retire while the previous one is still in the output buffer
-     - the solver stalls until the buffer is empty
+   * - A solution ready to retire while the previous one is still in the output FIFO
+     - the solver stalls until the FIFO is empty
    * - An APB write to CTRL in the cycle in which a frame starts
      - the frame start sees the synchronized ENABLE, which trails the register by two to three core_clk cycles; either outcome is allowed
    * - A change of IDLE in the core (after a frame's first beat, a solution's last beat or a core reset) within half a core_clk cycle of the edge that a STATUS read shows

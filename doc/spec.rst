@@ -38,10 +38,11 @@ iteration count.
 Four single-port SRAM banks of 256 words of 32 bits hold the problems. Column j
 of A and element j of b live in bank j mod 4, so entry e of every beat is written
 to bank e and all four banks share one address. A problem takes 68 words of each
-bank. The slot ring has three problem slots, at bank addresses 0, 68 and 136. At
-any time one slot is being loaded, one is being solved and one is queued. Slots
-are used in ring order, and solutions leave in the order in which their frames
-arrived.
+bank. The slot ring has three problem slots, at bank addresses 0, 68 and 136. A
+slot is in use from the first beat of its frame until the solver's last read of
+it (until the solver takes it, for a frame with a framing error), so a solved
+problem that waits to retire holds none. Slots are used in ring order, and
+solutions leave in the order in which their frames arrived.
 
 Each word holds one complex entry, I in bits 15:0 and Q in bits 31:16, exactly
 as it arrived.
@@ -399,10 +400,10 @@ when a retirement finds the output FIFO occupied. In the second case the FIFO
 holds the previous solution, whose beats reach the skid's output register in
 the cycle after the FIFO fills and hold it until the last one has left, so a
 stall with that register empty is always starvation. The solver starves only
-when it holds no problem and no copy is in flight, and a slot stays in use from
-the first beat of its frame until the solver's last read of it. Every term is a
-register that the slot already has, which let release 1.2.1 be made as a
-metal-only change on spare cells. From release 1.3 on, the register and its
+when it holds no problem and no copy is in flight, and a slot stays in use
+until the solver's last read of it (Problem flow). Every term is a register
+that the slot already has, which let release 1.2.1 be made as a metal-only
+change on spare cells. From release 1.3 on, the register and its
 synchronizer are part of the RTL, and their three flops are scan flops in the
 chains like the other registers.
 
@@ -412,8 +413,8 @@ Seen from the ports, IDLE behaves as follows:
   first beat of a frame is taken, and stays 0 while the frame is taken,
   queued, solved and copied out, until the last beat of its solution has left.
 - It rises at the first rising edge of core_clk after the edge on which the
-  last beat of the slot's last solution leaves, unless a beat of a new frame
-  has been taken by then.
+  last beat of the slot's last solution leaves, unless the first beat of a new
+  frame was taken on or before the edge on which that last beat left.
 - With ``sol_tready`` held low, a solution waits in the output FIFO and skid
   and IDLE stays 0 for as long as it waits, so a 1 always means that the
   solution's last beat has left.
@@ -439,6 +440,7 @@ held low for at least 8 cycles of apb_clk (80 ns) while both clocks run. The
 same length holds in the 1.2 GHz grade, whose apb_clk is unchanged. The
 logic of a domain is reset synchronously, from the second rising edge of its
 clock after the pin falls until the second rising edge after the pin rises.
+After a reset of both domains the APB reset can last longer, as given below.
 
 A core reset alone empties the slot. Frames in the ingest, problems in the banks
 and solutions not yet sent are dropped. The APB registers keep their values, and
@@ -447,15 +449,24 @@ the retired and error counts are not cleared.
 An APB reset alone returns the APB registers to their reset values and drops the
 interrupt. The slot goes on solving, and the counts are not cleared.
 
-Only a reset of both domains at once clears the retired and error counts.
+The retired and error counts are cleared only when both pins were low
+together. Both pins low together for at least 8 apb_clk cycles clear them, and
+a shorter overlap may clear them or keep them (Trierarch-MMSE slot interface,
+Registers). After both pins were low together for at least 8 apb_clk cycles,
+the APB reset ends at the eighth rising edge of apb_clk after ``apb_rst_n``
+rises if ``core_rst_n`` rose no earlier than ``apb_rst_n``, and at the second to
+the eighth edge if ``core_rst_n`` rose first. After a shorter overlap it ends at
+the second to the eighth edge, and after a reset in which the pins were never
+low together at the second edge.
 
 Port behaviour in reset: from the second rising edge after its domain's reset
 pin falls until that reset ends, ``gram_tready``, ``sol_tvalid``, ``apb_pready``
 and ``apb_irq`` are low. A transfer that completes up to that edge is taken
-normally, and is then lost to the reset. The reset ends at the second rising edge
-after the pin rises, and in the cycle that follows that edge each port can take a
-transfer: ``gram_tready`` is high if ENABLE is set, and an APB transfer held by
-the reset completes after its one wait state.
+normally, and is then lost to the reset. In the cycle that follows the edge at
+which the reset ends, each port can take a transfer: ``gram_tready`` is high if
+ENABLE is set and no status count holds the start of a frame (Trierarch-MMSE
+slot interface, Gram stream), and an APB transfer held by the reset completes
+after its one wait state.
 
 Clock-domain crossings
 ----------------------
@@ -481,7 +492,7 @@ Only these signals cross:
    * - core reset notice
      - core to APB
      - level, two-flop synchronizer
-   * - APB reset notice
+   * - count clear request
      - APB to core
      - level, two-flop synchronizer
    * - raw resets
@@ -493,11 +504,25 @@ Rules for the Gray counts:
 - The core-side Gray count moves at most one step in 32 core_clk cycles, so that
   the APB side never samples two steps at once. The 32 cycles are 29.1 ns at
   909 ps and 26.7 ns at 833 ps, more than two apb_clk periods in both grades.
-  Events that come faster are counted in a binary count beside it and passed on
-  one step at a time.
-- The core-side counts are cleared only when the core is in reset and the APB
-  reset notice is also present, that is, in a reset of both domains. A reset of
-  one domain alone never makes a Gray count jump.
+  Events that come faster wait in a queue, kept as the difference between a
+  binary count of events and a count of the steps made, and are passed on one
+  step at a time.
+- Both of those counts are 8 bits wide, so a queue of 256 would read as empty.
+  The ingest holds back the start of a frame while a queue is at its limit
+  (Trierarch-MMSE slot interface, Gram stream), so the queue stays far below
+  256 for any input.
+- The APB side raises the count clear request once its synchronized reset and
+  the core reset notice have been high together on three consecutive rising
+  edges of apb_clk, and drops it at the first edge after either has fallen. A
+  reset of one domain alone shows the two together on one edge at most, in
+  either order and at any spacing from a reset of the other, so it never raises
+  the request.
+- The core clears its counts only while it is in reset and its synchronizer
+  shows the request. A reset of one domain alone therefore never makes a Gray
+  count jump.
+- The APB domain's reset is held while the request is high and for five
+  apb_clk cycles after it falls. A jump of the Gray counts has then crossed and
+  been loaded as the last count seen before the APB registers leave reset.
 - The APB side keeps the last count that it has seen. During an APB reset that
   register is loaded from the synchronizer's output rather than cleared, so the
   first comparison after the reset finds no difference. The synchronizers
