@@ -810,11 +810,12 @@ report_tns
 
 # repair
 # Setup is repaired at SS and hold at FF, setup first by Vt and then with
-# 15 ps in hand, since the placement estimate read the routed setup up to
-# 20 ps optimistic in release 1.2.1. Hold keeps 15 ps in hand: the first
-# pass to GDS lost 6 ps of hold from global route to detailed route, a
-# session with the FF views alone reads 2 to 4 ps less than this two-corner
-# one, and at a 6 ps margin detailed placement already left 3.5 to 5.4 ps.
+# 10 ps in hand, since after the tree the placement estimate read the
+# compact's routed setup at most 6.7 ps optimistic (slack correlation after
+# the tree, release 1.4). Hold keeps 15 ps. The estimate read hold up to
+# 17.5 ps optimistic there, which the repair after global route takes back,
+# and 18 ps here doubled the hold buffers on the scan inputs (6,621 against
+# 2,926).
 # Shift adds no path of its own: the flow leaves scan_en free
 # (free_scan_enable), so the scan paths into the SI pins are timed and
 # repaired together with function.
@@ -823,7 +824,7 @@ estimate_parasitics -placement
 source [file join [file dirname [info script]] vt_swap.tcl]
 swap_to_slvt 20 0.20
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 15 -skip_last_gasp
+repair_timing -setup -setup_margin 10 -skip_last_gasp
 estimate_parasitics -placement
 # The banks' inputs lost 12 ps of hold from this estimate to the routed
 # layout of release 1.1 (u_bank1 wd_in[4], repaired to 15 ps here and
