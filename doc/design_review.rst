@@ -373,8 +373,10 @@ and changed the RTL.
      - runs/slack_correlation_1_4.rst (final: equal at all 80 endpoints) and
        runs/slack_correlation_1_4_tree.rst (after the tree: at most 6.7 ps optimistic in setup, 17.5 ps
        in hold) on run ``release_1_4``. The tree's hold margin of 15 ps is 2.5 ps short of that table,
-       and its setup margin 5 ps more than it needs. The release keeps the margins it was built with,
-       since a change is a new build, and the next build takes 18 ps and 10 ps.
+       and its setup margin 5 ps more than it needs. Release 1.4 keeps the margins it was built with.
+       From release 1.5 the tree repairs setup with 10 ps in hand. Its hold margin stays at 15 ps, since
+       18 ps put 6,621 hold buffers on the scan inputs against 2,794 (run ``release_1_5_cts_hold18``) and
+       the repair after global route takes the estimate's optimism back.
    * - 37
      - 420 one-beat frames back to back, with ``sol_tready`` high. The framing-error solutions retire about
        every 10 core_clk cycles while a Gray count steps at most once in 32, so the queue of steps grows to

@@ -99,3 +99,11 @@ release_1_4_global_route,45ed57b,global_route,-1.5,-3.2,15.0,0,,,,no overflow; r
 release_1_4_detail,45ed57b,detail_route,17.7,0.0,11.0,0,0,11342.8,85912,68 min detailed route, 0 violations after the sixth pass; the ECO stage found nothing to fix; shift setup +629.5 hold +15.2 (flow's final report)
 release_1_4,45ed57b,signoff,17.7,,11.0,0,0,11342.8,85912,make signoff on the release build: signoff run --record SIGNOFF PASS 29 checks; frozen 0 changes to ports and pin order against the rebuilt 1.2; power 53.39 mW; IR 1.16%; clock skew 54.1 ps; port skew 17.0 ps; clock slew 46.7 ps; SLVT 8.61%; gating 98.93%; utilization 62.1% / 66.7%; own checks 8 of 8 (9 of 9 with the sign-off run); make signoff 149 min
 signoff_release_1_4_release,3a46451,signoff,17.7,,11.0,0,0,11342.8,85912,signoff run signoff/mmse_slot_compact.toml --release on the release_1_4 build from a clean clone of 3a46451: SIGNOFF PASS 30 checks with the record; 18.5 min beside other runs
+rebuild_1_2_s15,b01eb97,detail_route,8.5,0.0,9.8,0,0,11361.7,85811,make base on a new machine with an empty build folder: release 1.2 from 4c3fb00 at 12 threads in 102 min beside other runs; base-layer digest equal to the record
+func_d4f2949,d4f2949,signoff,,,,,,,,signoff run signoff/mmse_slot_compact.toml --only lock,design,bench,coverage,mutants on the repaired RTL with the backlog and reset_order tests: PASS; 12 runs in 24.9 s; coverage 890 of 890 lines and 376 of 376 branches; mutants 29 of 30 and 20 of 20 (survivor 5 as since 1.0); both new tests fail on 14175d4's RTL
+signoff_1_3_config_b01eb97,b01eb97,signoff,,,,,,,,signoff run signoff/mmse_slot_1g2.toml -D design=build/mmse_slot_1_3/design_1g2.json --only lock,design,bench: PASS 3 of 3 on f648889's RTL and bench (16 of 16 bench items); release 1.3 not rebuilt at this head
+release_1_5_place,d4f2949,place,8.9,0.0,,,,10785.0,81245,compact at 12 threads from an empty build folder on the repaired RTL: density 0.69 raised to 0.745 and 0.713; 4065 buffers removed by the second pass; 4516 cells to SLVT under 25 ps (5.6%); utilization 63.9% placed
+release_1_5_cts_hold18,d4f2949,cts,6.2,0.0,10.5,,,,,tree stage with setup margin 10 and hold margin 18 (working tree): -54.0 ps setup and -48.3 ps hold before repair; 5484 hold endpoints; 6621 hold buffers (+3.8% area); stopped before global route and run again at hold margin 15
+release_1_5_cts,a1665db,cts,6.2,0.0,8.9,,,11364.0,85883,setup margin 10 and hold margin 15: 45 gates moved to the median; -54.0 ps setup and -48.3 ps hold before repair (22 setup endpoints after the Vt swap); 2716 more cells to SLVT (8.7%); 2794 hold buffers
+release_1_5_global_route,a1665db,global_route,0.0,0.0,15.0,0,,,,-30.8 ps setup before repair; no overflow (M2 54.6%); repair added 102 buffers and 230 hold buffers
+ci_a1665db,a1665db,check,,,,,,,,.ci/run from a clean clone with an empty HOME: make check 9 of 9 in 1174 s beside a detailed route
