@@ -57,7 +57,7 @@ reason = "the core's synchronized reset, a level that the APB side reads as the 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_count_clear.request_reg"]
+from = ["u_count_clear.request"]
 reason = "the counts' clear request of a reset of both domains, an apb_clk level that the core reads while in reset"
 
 [[crossing]]
