@@ -29,16 +29,16 @@ mmse_slot_1g2,synth_cells,78932
 mmse_slot_1g2,timed_endpoints,36938
 mmse_slot_1g2,wire_length_um,385447
 mmse_slot_compact,bench_cycles_per_problem,454
-mmse_slot_compact,cell_area_um2,11342.8
+mmse_slot_compact,cell_area_um2,11392.3
 mmse_slot_compact,core_area_um2,19073
 mmse_slot_compact,die_area_um2,20295.4
 mmse_slot_compact,excepted_endpoints,120
 mmse_slot_compact,exceptions,8
-mmse_slot_compact,hold_slack_ns,0.010964
+mmse_slot_compact,hold_slack_ns,0.011148
 mmse_slot_compact,max_delays_ns,0.909
 mmse_slot_compact,period_ns,0.909
-mmse_slot_compact,power_mw,53.3911
-mmse_slot_compact,setup_slack_ns,0.017734
-mmse_slot_compact,synth_cells,78932
-mmse_slot_compact,timed_endpoints,36938
-mmse_slot_compact,wire_length_um,371356
+mmse_slot_compact,power_mw,53.2576
+mmse_slot_compact,setup_slack_ns,0.013049
+mmse_slot_compact,synth_cells,79334
+mmse_slot_compact,timed_endpoints,36994
+mmse_slot_compact,wire_length_um,370707
