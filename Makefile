@@ -289,8 +289,7 @@ check-signoff_early: $(PLACE)/3_place.odb
 
 # The grade's constraints on the synthesized netlist, which is the same at
 # every level: synthesis maps against a fixed target and reads no period
-# (flow/config.mk), and the compact's netlist equals release 1.3's byte for
-# byte.
+# (flow/config.mk).
 check-signoff_early_1g2: $(SYNTH)/1_synth.v
 	signoff run signoff/$(GRADE).toml --early $(SYNTH)/1_synth.v
 

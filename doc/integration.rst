@@ -719,7 +719,7 @@ Closure at 909 ps in the compact outline
 The first trial (run ``c1``) placed the compact outline with the grade's
 flow at 909 ps, changing only the level. Synthesis gives the same netlist at
 every level, since the mapper works to a fixed 600 ps target (the compact's
-netlist equals release 1.3's byte for byte). Global placement ran at the
+netlist in that trial equalled release 1.3's byte for byte). Global placement ran at the
 density of 0.69. Its timing-driven passes raised the target to 0.745 and
 then 0.712 by themselves, and the second pass kept 3,910 buffers (release
 1.2: 4,227 at 909 ps; release 1.3: 11,995 at 833 ps). After placement repair
@@ -769,10 +769,12 @@ branch 21 ps after its capture branch. Global route took setup to -4.5 ps
 (TNS -9.2 ps) with hold at +15.0 ps and no overflow after ten extra
 iterations (the grade took twelve). Routing used 24.3% of the resources,
 54.5% of M2 and 39.6% of M3. The estimated congestion
-(``scripts/congestion_map.tcl``, doc/images/congestion_compact.png) is
-highest in the four lane regions and in the reduction tree at the centre,
-at up to 105% in single bins and 61% to 68% in tiles of 16 x 12.5 um, so the
-map asked for no change of density.
+(``scripts/congestion_map.tcl``) is highest in the four lane regions and in
+the reduction tree at the centre, at up to 105% in single bins and 61% to
+68% in tiles of 16 x 12.5 um, so the map asked for no change of density.
+The global route of release 1.5 (run ``release_1_5``), whose map is
+doc/images/congestion_compact.png, shows the same, with bins up to 100%
+and tiles at most 68.4%.
 
 The closure plan, from those reports, in this order:
 

@@ -1,13 +1,13 @@
 Release history of the slot
 ===========================
 
-The slot macro ``mmse_slot`` has six releases. Each release is one commit,
+The slot macro ``mmse_slot`` has seven releases. Each release is one commit,
 built from an empty build folder and signed off by the ``signoff`` command. A
 run that writes the record cannot also apply the release bars, so a release
 takes two sign-off runs on one build. The first, with ``--record``, writes
 runs/signoff.csv, which is then committed as the release commit. The second,
 with ``--release``, runs from a clean clone of that commit and holds the build
-to the record. All six releases gave SIGNOFF PASS in both runs.
+to the record. All seven releases gave SIGNOFF PASS in both runs.
 
 .. list-table:: Releases
    :header-rows: 1
@@ -18,6 +18,12 @@ to the record. All six releases gave SIGNOFF PASS in both runs.
      - core_clk in function
      - Change
      - Build run
+   * - 1.5
+     - 4f5cca0
+     - ``mmse_slot_compact``
+     - 909 ps
+     - the compact slot with the status counts repaired: no count step lost, counts cleared only when both reset pins were low together
+     - ``release_1_5``
    * - 1.4
      - 3a46451
      - ``mmse_slot_compact``
@@ -63,14 +69,70 @@ Liberty view, and figures through a bank are estimates. In each release
 DRC ran on 51 of the die's 252 windows as sign-off draws them, the kit has no
 antenna rules, and LVS was traced without a device deck.
 
+Release 1.5, the compact slot with the status-count repair
+---------------------------------------------------------
+
+Release 1.5 is commit 4f5cca0, and it is signed off. It is the level
+``mmse_slot_compact`` of release 1.4, built again on RTL that repairs the
+status counts (design review, cases 37 and 38). A long run of short frames
+no longer loses count steps, because the frame start waits while a count
+has 128 or more steps queued. A reset of one domain alone, at any spacing
+from a reset of the other, no longer clears the counts, because the clear
+needs both resets seen together on three apb_clk edges, and the APB reset
+is held until a clear has reached the APB side. After a reset of both
+domains the APB reset can therefore end up to six apb_clk cycles later than
+before (Trierarch-MMSE slot specification, Resets). Its ports, outline and
+pin order are those of release 1.4, and its pin positions and supply straps
+come from the same floorplan scripts. They were not compared with 1.4's
+layout, which was not rebuilt here, and the views are new. It is the only
+release that carries the repair. Releases 1.4,
+1.3 and 1.2.1 keep the faults, and no layout of the 1.2 GHz grade has the
+repaired RTL.
+
+The release build (run ``release_1_5``, runs/release_1_5.rst) ran ``make
+final views NUM_CORES=12`` from an empty build folder for the level, on the
+RTL of d4f2949 and the flow of a1665db, whose tree repairs setup with 10 ps
+in hand (15 ps before). Its sign-off run inside ``make signoff`` failed only
+the crossings check, on the name of the new request register in the
+configuration. With the name corrected, ``signoff run --record`` on the same
+build gave SIGNOFF PASS with 29 checks, and runs/signoff.csv is commit
+4f5cca0. ``signoff run --release`` from a clean clone of 4f5cca0 gave
+SIGNOFF PASS with 30 checks, the record among them.
+
+.. list-table:: Release 1.5, run ``release_1_5``
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Setup at SS, func and shift
+     - +13.0 ps, +425.3 ps
+   * - Hold at FF, func and shift
+     - +11.1 ps, +11.1 ps; bank inputs at least +19.1 ps (estimate)
+   * - Workload power at TT
+     - 53.26 mW (aim 53.38 mW, at most 56.0 mW)
+   * - Static IR drop
+     - VDD 1.12%, VSS 1.16%
+   * - core_clk skew and port register skew
+     - 58.7 ps (aim 50 ps), 33.2 ps (at most 45.5 ps)
+   * - Cell area, cells
+     - 11,392.3 um² (aim at most 11,475 um²), 86,218
+   * - Utilization at the floorplan and placed
+     - 62.3% and 67.0% (62.9% and 67.6% with the spares)
+   * - SLVT share, gated flops
+     - 8.61%, 98.84%
+
+One aim was missed. The core_clk skew is 58.7 ps against 50 ps (54.1 ps in
+release 1.4), set by the gate branches that the tree step leaves within its
+12 ps band on the placement estimate.
+
 Release 1.4, the compact slot
 -----------------------------
 
 Release 1.4 is commit 3a46451, and it is signed off. It is the level
 ``mmse_slot_compact`` (``signoff/mmse_slot_compact.toml``): the function of
 releases 1.2.1 and 1.3 at 909 ps in a die of 162.000 x 125.280 um
-(20,295 um² against 22,597 um²), built by the same RTL and flow with the
-level chosen in ``flow/levels.mk``. Its ports and pin order are those of
+(20,295 um² against 22,597 um²), built by release 1.3's RTL and the flow of
+its commit with the level chosen in ``flow/levels.mk``. Its ports and pin order are those of
 1.2.1 and 1.3, which sign-off's ``frozen`` check holds against release 1.2
 rebuilt from its commit. Its outline, pin positions, supply straps and views
 are its own, so it does not drop into a 1.2.1 or 1.3 slot.

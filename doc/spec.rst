@@ -11,16 +11,24 @@ places twelve copies of it.
 
 Release 1.3 is the 1.2 GHz grade of the same macro, signed off as the level
 ``mmse_slot_1g2`` with core_clk at 833 ps in function. It has the function,
-ports, outline and pins of release 1.2.1 and is built from the same RTL, and
-it drops into the place of a 1.2.1 slot on the chip. Where a figure below
-depends on the clock, it is given for both grades.
+ports, outline and pins of release 1.2.1, and it drops into the place of a
+1.2.1 slot on the chip. Where a figure below depends on the clock, it is
+given for both grades.
 
 Release 1.4 is the compact slot, signed off as the level ``mmse_slot_compact``:
-the same function and RTL, with core_clk at 909 ps, in a die of 162.000 x
+the function of release 1.3, with core_clk at 909 ps, in a die of 162.000 x
 125.280 um. It keeps the ports and pin order of releases 1.2.1 and 1.3, while
 its outline, pin positions and supply straps are its own, so it is a new
 implementation with its own views rather than a drop-in. Every figure below
 that holds at 909 ps holds for it.
+
+This document describes the RTL of release 1.5, the compact slot with the
+status counts repaired. Releases 1.4, 1.3 and 1.2.1 differ from it in two
+places only. They take a frame start whatever the queue of count steps, so
+256 queued steps can be lost, and they clear the counts whenever the core is
+in reset while the APB reset, seen through a second synchronizer, is
+present, with the APB reset ending at the second rising edge after
+``apb_rst_n`` rises.
 
 The port list, stream framing and register map are in the interface description
 (Trierarch-MMSE slot interface). This document defines what the slot computes,

@@ -107,3 +107,7 @@ release_1_5_cts_hold18,d4f2949,cts,6.2,0.0,10.5,,,,,tree stage with setup margin
 release_1_5_cts,a1665db,cts,6.2,0.0,8.9,,,11364.0,85883,setup margin 10 and hold margin 15: 45 gates moved to the median; -54.0 ps setup and -48.3 ps hold before repair (22 setup endpoints after the Vt swap); 2716 more cells to SLVT (8.7%); 2794 hold buffers
 release_1_5_global_route,a1665db,global_route,0.0,0.0,15.0,0,,,,-30.8 ps setup before repair; no overflow (M2 54.6%); repair added 102 buffers and 230 hold buffers
 ci_a1665db,a1665db,check,,,,,,,,.ci/run from a clean clone with an empty HOME: make check 9 of 9 in 1174 s beside a detailed route
+release_1_5_detail,a1665db,detail_route,13.0,0.0,11.1,0,0,11392.3,86218,56 min detailed route at 12 threads, 0 violations after the seventh pass; the ECO stage found nothing to fix; shift setup +425.3 hold +15.7 (flow's final report)
+release_1_5_signoff_first,a1665db,signoff,13.0,,11.1,0,0,11392.3,86218,make signoff NUM_CORES=12 SIGNOFF_FLAGS=--record on the release build: signoff run FAIL on crossings alone (28 passed): the request register named u_count_clear.request_reg where sign-off names it u_count_clear.request; own checks 8 of 8; 38 min
+release_1_5,9fea721,signoff,13.0,,11.1,0,0,11392.3,86218,make check-signoff_run SIGNOFF_FLAGS=--record on the same build with the name corrected: SIGNOFF PASS 29 checks; frozen 0 changes to ports and pin order against the rebuilt 1.2; power 53.258 mW; IR 1.16%; clock skew 58.7 ps; port skew 33.2 ps; clock slew 46.4 ps; SLVT 8.61%; gating 98.84%; utilization 62.3% / 67.0%; 3024 hold buffers; 1842 clock tree cells
+signoff_release_1_5_release,4f5cca0,signoff,13.0,,11.1,0,0,11392.3,86218,signoff run signoff/mmse_slot_compact.toml --release on the release_1_5 build from a clean clone of 4f5cca0 with an empty HOME: SIGNOFF PASS 30 checks with the lock and the record; 18 min
