@@ -376,7 +376,10 @@ and changed the RTL.
        and its setup margin 5 ps more than it needs. Release 1.4 keeps the margins it was built with.
        From release 1.5 the tree repairs setup with 10 ps in hand. Its hold margin stays at 15 ps, since
        18 ps put 6,621 hold buffers on the scan inputs against 2,794 (run ``release_1_5_cts_hold18``) and
-       the repair after global route takes the estimate's optimism back.
+       the repair after global route takes the estimate's optimism back. Release 1.5's own tables
+       (runs/slack_correlation_1_5.rst, runs/slack_correlation_1_5_tree.rst) read the estimate after the
+       tree at most 17.1 ps optimistic in setup and 9.7 ps in hold, so the 10 ps setup margin is 7.1 ps
+       short of them, and the repair after global route closed setup (+0.04 ps, +13.0 ps signed off).
    * - 37
      - 420 one-beat frames back to back, with ``sol_tready`` high. The framing-error solutions retire about
        every 10 core_clk cycles while a Gray count steps at most once in 32, so the queue of steps grows to

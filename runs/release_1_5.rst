@@ -201,6 +201,14 @@ within its 45.5 ps. The setup slack is 4.7 ps lower than 1.4's, with the
 tree's setup margin 5 ps smaller, and the shift hold now has the function's
 worst endpoint, a scan input.
 
-Not run for this release: the slack correlation tables (release 1.4's
-stand for the flow), DRC outside the 45 of 221 windows that sign-off drew,
-antenna rules (the kit has none) and LVS at device level (no deck).
+The flow's final slack equals sign-off's at sign-off's worst 20 setup and
+20 hold endpoints of each mode (runs/slack_correlation_1_5.rst). After the
+tree the placement estimate was at most 17.1 ps optimistic in setup (mean
++3.4 ps in function) and 9.7 ps in hold (runs/slack_correlation_1_5_tree.rst),
+against 6.7 ps and 17.5 ps in release 1.4. The tree's setup margin of 10 ps,
+set from 1.4's table, is 7.1 ps short of this build's, and the repair after
+global route took the difference back. Its hold margin of 15 ps covers this
+build's 9.7 ps.
+
+Not run for this release: DRC outside the 45 of 221 windows that sign-off
+drew, antenna rules (the kit has none) and LVS at device level (no deck).

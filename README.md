@@ -90,8 +90,13 @@ reach. The tree repairs setup with 10 ps in hand, from release 1.4's
 correlation of the placement estimate with sign-off after the tree (at most
 6.7 ps optimistic in setup, runs/slack_correlation_1_4_tree.rst), and keeps
 15 ps for hold, since 18 ps doubled the hold buffers (run
-`release_1_5_cts_hold18`). The flow's final slack equalled sign-off's in
-1.4 (runs/slack_correlation_1_4.rst); no table was made for 1.5.
+`release_1_5_cts_hold18`). The flow's final slack equals sign-off's at
+sign-off's worst 20 setup and 20 hold endpoints of each mode
+(runs/slack_correlation_1_5.rst). After the tree the placement estimate of
+1.5 was at most 17.1 ps optimistic in setup and 9.7 ps in hold there
+(runs/slack_correlation_1_5_tree.rst), so the tree's 10 ps setup margin
+was 7.1 ps short of this build's table. The repair after global route
+took it back (+0.04 ps there, +13.0 ps signed off).
 
 Sign-off's timing applies the SDC's derates (cell and net delays 5% late
 and early, the banks' cells 10%) with clock reconvergence pessimism removal.
