@@ -112,3 +112,4 @@ release_1_5_signoff_first,a1665db,signoff,13.0,,11.1,0,0,11392.3,86218,make sign
 release_1_5,9fea721,signoff,13.0,,11.1,0,0,11392.3,86218,make check-signoff_run SIGNOFF_FLAGS=--record on the same build with the name corrected: SIGNOFF PASS 29 checks; frozen 0 changes to ports and pin order against the rebuilt 1.2; power 53.258 mW; IR 1.16%; clock skew 58.7 ps; port skew 33.2 ps; clock slew 46.4 ps; SLVT 8.61%; gating 98.84%; utilization 62.3% / 67.0%; 3024 hold buffers; 1842 clock tree cells
 signoff_release_1_5_release,4f5cca0,signoff,13.0,,11.1,0,0,11392.3,86218,signoff run signoff/mmse_slot_compact.toml --release on the release_1_5 build from a clean clone of 4f5cca0 with an empty HOME: SIGNOFF PASS 30 checks with the lock and the record; 18 min
 slack_correlation_1_5,63f6ea4,signoff,13.0,,11.1,,,,,scripts/correlate_slack.py on the release_1_5 build and its record run: final slack equal to sign-off's at all 80 endpoints; after the tree the placement estimate at most +17.1 ps optimistic in setup (mean +3.4 func) and +9.7 ps in hold
+ci_63f6ea4,63f6ea4,check,,,,,,,,.ci/run from a clean clone with an empty HOME: make check 9 of 9 in 1009 s

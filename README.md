@@ -178,8 +178,8 @@ compact's configuration, the unit benches and the four-state simulation,
 the compact's flow through placement, `signoff run --early` on the placed
 database, the floorplan, clock gating and Vt checks, and sign-off's early
 check of the grade's configuration on the synthesized netlist, which is the
-same at every level (20 minutes on commit a1665db, beside a detailed
-route). `make
+same at every level (17 minutes on commit 63f6ea4; the commits after it
+change documents and run records only). `make
 base` builds release 1.2 from its commit 4c3fb00 in `build/mmse_slot_1_2`
 (112 minutes at 12 threads, up to 28 GB), the start of the interface
 proofs and the base of release 1.2.1. `make release_1_3` unpacks commit
