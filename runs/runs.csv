@@ -113,3 +113,4 @@ release_1_5,9fea721,signoff,13.0,,11.1,0,0,11392.3,86218,make check-signoff_run 
 signoff_release_1_5_release,4f5cca0,signoff,13.0,,11.1,0,0,11392.3,86218,signoff run signoff/mmse_slot_compact.toml --release on the release_1_5 build from a clean clone of 4f5cca0 with an empty HOME: SIGNOFF PASS 30 checks with the lock and the record; 18 min
 slack_correlation_1_5,63f6ea4,signoff,13.0,,11.1,,,,,scripts/correlate_slack.py on the release_1_5 build and its record run: final slack equal to sign-off's at all 80 endpoints; after the tree the placement estimate at most +17.1 ps optimistic in setup (mean +3.4 func) and +9.7 ps in hold
 ci_63f6ea4,63f6ea4,check,,,,,,,,.ci/run from a clean clone with an empty HOME: make check 9 of 9 in 1009 s
+signoff_1_2_1_head15,c1e5ed1,signoff,8.5,,9.8,0,0,11361.7,85811,make signoff_1_2_1 on this machine: the change made by ec9e3c2's make on the rebuilt base (eco_spares 927 s); signoff run signoff/mmse_slot.toml SIGNOFF PASS 30 checks with lock and record; power 53.376 mW; base_digest_fault and the 8 own checks of ec9e3c2 passed (10 of 10); 53 min

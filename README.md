@@ -61,9 +61,12 @@ own commits. `make signoff_1_3` now passes f648889's RTL and bench to
 lock, design and bench checks on them (run `signoff_1_3_config_b01eb97`).
 Release 1.3 was not rebuilt at this head, so its last whole sign-off is
 that of commit 45ed57b (runs `rebuild_1_3`, `signoff_1_3_head`: SIGNOFF
-PASS with 30 checks, and the eight own checks of f648889). Release 1.2.1's
-is that of commit 0b0eb00 (run `signoff_1_2_1_head14`: SIGNOFF PASS with 30
-checks, ten of ten). Its metal-only change (`eco/idle.patch` and
+PASS with 30 checks, and the eight own checks of f648889). Release 1.2.1
+was signed off again at commit c1e5ed1 on this machine: `make
+signoff_1_2_1` made its metal-only change on the rebuilt release 1.2 by the
+make of ec9e3c2, and `signoff/mmse_slot.toml` gave SIGNOFF PASS with 30
+checks, the lock and the record among them, with its ten checks passed (run
+`signoff_1_2_1_head15`, 53 minutes). Its metal-only change (`eco/idle.patch` and
 `eco/idle_change.tcl`) stays in the tree, outside the build and CI, and runs
 by the make of commit ec9e3c2 (`make release_1_2_1`). The narratives of
 every release are in the release history (doc/release_history.rst).
@@ -73,7 +76,7 @@ every release are in the release history (doc/release_history.rst).
 | 1.5, compact slot, status counts repaired | 4f5cca0 | `mmse_slot_compact` | 909 ps | `release_1_5` | SIGNOFF PASS, 30 checks with `--release` |
 | 1.4, compact slot | 3a46451 | `mmse_slot_compact` | 909 ps | `release_1_4` | SIGNOFF PASS, 30 checks with `--release` |
 | 1.3, 1.2 GHz grade | f648889 | `mmse_slot_1g2` | 833 ps | `release_1_3` | SIGNOFF PASS, 30 checks with `--release`; again at 45ed57b (`signoff_1_3_head`) |
-| 1.2.1, STATUS.IDLE in metal | ec9e3c2 | `mmse_slot` | 909 ps | `release_1_2_1` | SIGNOFF PASS, 30 checks with `--release`; again at 0b0eb00 (`signoff_1_2_1_head14`) |
+| 1.2.1, STATUS.IDLE in metal | ec9e3c2 | `mmse_slot` | 909 ps | `release_1_2_1` | SIGNOFF PASS, 30 checks with `--release`; again at c1e5ed1 (`signoff_1_2_1_head15`) |
 | 1.2, spare cells | 4c3fb00 | `mmse_slot` | 909 ps | `release_1_2` | SIGNOFF PASS, 29 checks with `--release` |
 | 1.1, workload power | ff18b3e | `mmse_slot` | 909 ps | `release_1_1` | SIGNOFF PASS, 29 checks with `--release` |
 | 1.0 | a9dbd75 | `mmse_slot` | 909 ps | `release` | SIGNOFF PASS, 29 checks with `--release` |
@@ -111,8 +114,7 @@ for each level, the integration notes, and releases 1.0 to 1.5. Open:
 nothing; nothing in `signoff/pending`, and `tb/pending` has no rows. Missed
 with their reasons: the compact's skew aim (58.7 ps against 50 ps) and the
 grade's cell area aim (12,010.6 um² against 11,930 um², release history).
-Not run at this head: the whole sign-off of releases 1.3 and 1.2.1 (last at
-45ed57b and 0b0eb00). Not checked by sign-off or the own checks: DRC outside
+Not run at this head: the whole sign-off of release 1.3 (last at 45ed57b). Not checked by sign-off or the own checks: DRC outside
 the windows that sign-off draws (45 of 221 for the compact), antennas (the
 kit has no rules), LVS at device level (the kit has no deck), scan of
 release 1.2.1's three new flops (in no chain, by design; from 1.3 they are
